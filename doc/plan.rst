@@ -1,0 +1,232 @@
+Percheron-ADF implementation plan
+=================================
+
+Percheron-ADF is the action data fetch block of one match-action stage. It serves four action tables at once, each with one lookup a cycle, and returns the action fields of every hit on a 1,024-bit operand bus seven cycles after the hit. It is built in ASAP7 for 943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C), with memory BIST and full scan. The ports and registers are specified in the Percheron-ADF interface manual, which this plan does not repeat.
+
+The design has two levels. The table partition ``adf_table`` holds one table's four action banks and datapath, and is hardened once and placed four times (``u_table0`` to ``u_table3``). The top ``percheron_adf`` holds the hit and format stage with the four format tables, the 1,024-bit operand register, the configuration agent and the BIST controller.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Function
+   * - both
+     - ``adf_pkg``
+     - Sizes shared by both levels: ``EXTRACTORS``, scan chain counts
+   * - both
+     - ``adf_clock_gate``
+     - Wrapper of the clock gate cell ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+   * - partition
+     - ``adf_table``
+     - Partition top: input registers, pipeline, output registers
+   * - partition
+     - ``adf_action_ram``
+     - Wrapper of ``fakeram_256x128``, one per bank
+   * - partition
+     - ``adf_bank_collar``
+     - BIST input mux, pattern and expected data, comparator on the first data flop of one bank
+   * - partition
+     - ``adf_rotator``
+     - Byte rotation of the 512-bit line by the offset and the size mask
+   * - partition
+     - ``adf_extractor``
+     - One field extractor, at a fixed destination
+   * - top
+     - ``percheron_adf``
+     - Top: reset register, ports, partitions
+   * - top
+     - ``adf_hit_stage``
+     - Hit capture, slot arbitration, format read, format checks and ``hit_error`` for one table
+   * - top
+     - ``adf_format_ram``
+     - Wrapper of ``fakeregfile_128x64``
+   * - top
+     - ``adf_format_collar``
+     - BIST input mux, pattern and comparator of one format table
+   * - top
+     - ``adf_config_agent``
+     - Flit input buffer, request handling, registers, memory access sequencing, flit output register
+   * - top
+     - ``adf_bist_controller``
+     - March C- sequencer and status
+   * - top
+     - ``adf_operand_register``
+     - 1,024-bit operand register and ``op_valid``
+
+Pipeline
+--------
+
+Edges are counted from the cycle in which a hit is on the ports (cycle 0). Edge En ends cycle n-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register
+   * - E1
+     - top
+     - Hit capture (valid, action ID, line, offset), straight from the port buffers
+   * - E2
+     - top, partition
+     - Format SRAM read address; partition address flop (valid, line, offset, or a slot access)
+   * - E3
+     - top, partition
+     - 64-bit format register; action SRAM address (through the BIST mux only)
+   * - E4
+     - top, partition
+     - ``hit_error`` register; partition format controls (size, descriptors, error bit); 512-bit first data flop, loaded straight from the SRAM outputs
+   * - E5
+     - partition
+     - 32-byte rotated and masked entry
+   * - E6
+     - partition
+     - 256-bit slice and its valid (partition output register)
+   * - E7
+     - top
+     - Operand register, driving ``op_data`` and ``op_valid`` in cycle 7
+
+The latency is 7 cycles against the limit of 8, which keeps one cycle in reserve. The data registers load only with a valid, through clock gates, and hold their value otherwise, so the unknown output of an SRAM read with chip enable low never enters the pipeline.
+
+Partition interface
+-------------------
+
+Every partition input except ``clk``, ``scan_en`` and ``scan_in`` is registered at the partition's north edge, and every output is driven from a register. Cycle numbers are those of a hit in cycle 0, or of a slot in cycle s, or of a BIST operation issued by the controller in cycle b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Driven in
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Clock
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - The top's registered reset, active low, registered again here
+   * - ``lk_valid``, ``lk_line``, ``lk_offset``
+     - in
+     - 1, 8, 6
+     - 1
+     - Lookup from the top's hit capture; ``lk_valid`` is low in a slot given to an access
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_bank``, ``cfg_addr``
+     - in
+     - 1, 1, 2, 8
+     - s
+     - Slot access of one bank: read or write of line ``cfg_addr``
+   * - ``cfg_wvalid``, ``cfg_whigh``, ``cfg_wdata``
+     - in
+     - 1, 1, 64
+     - s or earlier
+     - Loads the low or high half of the 128-bit write buffer
+   * - ``fmt_size``, ``fmt_desc``, ``fmt_error``
+     - in
+     - 3, 7 x ``EXTRACTORS``, 1
+     - 3
+     - Size class, descriptors 0 to ``EXTRACTORS``-1, and the hit's error bit from the format checks
+   * - ``bist_run``
+     - in
+     - 1
+     - b
+     - SRAM input select, high while the BIST owns the banks
+   * - ``bist_read``, ``bist_write``, ``bist_addr``
+     - in
+     - 1, 1, 8
+     - b
+     - BIST operation on all four banks at one word
+   * - ``bist_invert``, ``bist_checker``
+     - in
+     - 1, 1
+     - b
+     - Background: checkerboard or solid, and inverted or not
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, ``TABLE_CHAINS``
+     -
+     - Scan enable and chain inputs, not registered
+   * - ``slice_valid``, ``slice_data``
+     - out
+     - 1, 256
+     - 6
+     - Slice of the hit; valid when the lookup was valid, its error bit clear and its reads not steered to the BIST side
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 1, 64
+     - s+5, s+6
+     - Read word of a slot read, low half in cycle s+5 and high half in cycle s+6
+   * - ``bist_fail``
+     - out
+     - 4
+     - b+4
+     - Compare failure of each bank for a BIST read issued in cycle b
+   * - ``scan_out``
+     - out
+     - ``TABLE_CHAINS``
+     -
+     - Chain outputs
+
+A slot read goes from the address flop (E2 at the end of cycle s) to the SRAMs (end of s+1) and the first data flop (end of s+2). The selected bank's word is then copied into the 128-bit read holding register (end of s+3), so that a hit in the next cycle can reload the first data flop, and returned over the 64-bit bus in two halves. A slot write takes its data from the write buffer, which the top loads before or in the slot's cycle.
+
+Each lookup carries the BIST select that steered its own SRAM reads, taken from the partition's registered ``bist_run`` in the cycle in which the address flop drives the SRAMs. The top computes the same select for the hit (its own ``bist_run`` output one cycle earlier), sets the hit's error bit, and raises ``hit_error``, so that ``op_valid`` and ``hit_error`` can never both answer one hit.
+
+BIST
+----
+
+The controller runs March C- with a checkerboard background and then a solid one. A background gives the pattern P of each word, and the elements write and read P ("0") or its inverse ("1").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - 1
+     - up
+     - w0
+   * - 2
+     - up
+     - r0, w1
+   * - 3
+     - up
+     - r1, w0
+   * - 4
+     - down
+     - r0, w1
+   * - 5
+     - down
+     - r1, w0
+   * - 6
+     - up
+     - r0
+
+Each operation takes one cycle, so a background takes 10 x 256 = 2,560 cycles and the run 5,120, and the run ends with every word at zero. The checkerboard pattern sets bit i of the word at address a to (i + a) mod 2, and the solid pattern clears every bit. The controller broadcasts the operation, address and background from registers. Every collar builds its write data and expected data locally from them, and compares the read data in its first data flop with the expected data, so no pattern bus leaves the top and no comparator loads an SRAM output pin. Each collar reports a fail flag per macro at a fixed latency, and the controller records the first failing macro (lowest index on a tie) and address, and a sticky fail bit per macro. The format collars take the addresses 0 to 127 of each sweep and hold chip enable and the compare off for the others.
+
+The controller drops ``bist_run`` only once the fail flags of the last read have arrived. A start during a run is ignored. The agent clears the table enables when it executes the start.
+
+Configuration agent
+-------------------
+
+The agent keeps a two-flit buffer behind its registered ``cfg_in_ready``, collects a whole request (at most a header and three data flits), decides it, executes it, and sends the forwarded request through its output register. The ready register takes ``rst_n`` from the port directly, so that ready falls at the first edge at which reset is sampled, while the rest of the agent is cleared by the top's registered reset.
+
+A memory access is given to the hit stage of its table as a request, which the hit stage grants in the first cycle without a captured hit. The agent counts the cycles of waiting, and from the 65th it asks for the slot by force. Action writes load the partition's write buffer over the 64-bit bus before the request is raised. Reads return over the same 64-bit bus: one beat from a format table, two from an action bank.
+
+Reset
+-----
+
+``rst_n`` is registered once in the top and again in each partition. The minimum reset of 9 cycles covers the two reset registers and the seven pipeline edges, although every valid and error bit is cleared directly by its own level's reset.
+
+Test
+----
+
+Every flop is a scan flop. The clock gates take ``scan_en`` on their test enable. During shift every SRAM's chip enable and write enable are held low by ``scan_en``. The partition has ``TABLE_CHAINS`` chains on its own ``scan_in`` and ``scan_out`` ports, which the top joins to its pins, and the top has ``TOP_CHAINS`` of its own.

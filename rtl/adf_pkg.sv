@@ -1,0 +1,14 @@
+package adf_pkg;
+
+  // sizes
+  localparam int TABLES = 4;
+  localparam int BANKS = 4;
+  localparam int EXTRACTORS = 6;
+  localparam int DESC_BITS = 7;
+
+  // scan chains, set from the flop count of the first synthesis
+  localparam int TOP_CHAINS = 10;
+  localparam int TABLE_CHAINS = 8;
+  localparam int SCAN_CHAINS = TOP_CHAINS + TABLES * TABLE_CHAINS;
+
+endpackage
