@@ -230,3 +230,45 @@ Test
 ----
 
 Every flop is a scan flop. The clock gates take ``scan_en`` on their test enable. During shift every SRAM's chip enable and write enable are held low by ``scan_en``. The partition has ``TABLE_CHAINS`` chains on its own ``scan_in`` and ``scan_out`` ports, which the top joins to its pins, and the top has ``TOP_CHAINS`` of its own.
+
+Floorplan
+---------
+
+The data flows from north to south. The die is a rectangle of 1.5:1 with the long sides north and south, and its utilization is counted flat: every standard cell of both levels and every macro, over the core area. The first floorplan is 312 x 208 um, and the outline is fixed at RTL freeze from the synthesized cell area (scan flops included) and the macro area at 53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - North strip
+     - 312 x 14
+     - Hit pins and capture registers, format registers and checks, ``hit_error`` registers, the agent at the west end, the BIST controller in the middle
+   * - Partitions
+     - four of about 68 x 174, 10 apart
+     - One table each, in table order from west to east
+   * - Channels
+     - 10 wide at most
+     - Format SRAMs of tables 0 and 1 stacked upright at the north end of the channel between tables 0 and 1, those of tables 2 and 3 between tables 2 and 3
+   * - South strip
+     - 312 x 12
+     - Operand register and ``op_data`` pins, each slice below its partition
+
+Every macro is placed R0, R180, MX or MY, so that its gates run parallel to those of the standard cells and its M4 supply pins cross the M5 straps. The format SRAMs (8.36 x 33.6 um) therefore stand upright in the channels, which they fit with about 1.6 um to spare, and the strips keep their height.
+
+In a partition the four banks (16.72 x 84 um each) stand in a 2 x 2 block, two columns of two, with their pin edges facing a central channel. The upper row is placed R0 in the east column and MY in the west column, and the lower row MX and R180, so that every bank's pins face the middle of the channel. The first data flops, the rotator and the mask sit in the middle of the channel, the extractors below them, and the slice registers along the south edge. The bank stack sets the partition height (2 x 84 um plus halos), the cell area sets the channel width, and the two strips' heights are the free dimensions of the outline.
+
+Pins are placed by interface. The top has the hit interface, ``hit_error`` and ``clk`` on the north edge, the operand bus on the south edge below its partitions, the flit input, ``rst_n`` and the scan inputs on the west edge, and the flit output and the scan outputs on the east edge. The partition has every input and its read-data and BIST outputs on the north edge (``clk`` and ``rst_n`` in the centre), and the slice on the south edge.
+
+Clock
+-----
+
+One clock enters at the north edge centre. The top's tree drives the four partition clock pins, the four format SRAMs and the top's registers in both strips, and is balanced against the partition insertion delay that the partition's timing views give. Each partition builds its own tree from its north clock pin. The SRAM inputs need 50 ps of hold at every corner, which would take about five delay cells on each of 2,784 macro inputs, so the SRAM clock pins are placed on an early branch about 70 ps ahead of the registers that drive them. The address and write cycles pay for that, and the read data cycle gains the same amount. Clock gates group the data registers by valid and the configuration buffers by write.
+
+Port budgets count from the mean clock arrival at the registers, so the registers on port paths are kept within 5% of the period of that mean.
+
+Power and layers
+----------------
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. Partitions carry M1 and M2 rails, M5 and M6 straps and power pins on M6, with the M5 straps crossing each bank's M4 supply pins. The top adds an M8 and M9 mesh over the whole die, joined by via stacks to the partitions' M6 pins and to its own grid in the strips, and its supply pins are the M9 straps. The static drop limit of 2.5% is shared as 1.5% in the partition and 1.0% in the top, since the two drops add. Macro power is taken as 1.5 mW per action SRAM and 0.4 mW per format SRAM at full read rate, as estimates, since the models carry no power. Each partition instance loads the top's mesh with the power of its own level's workload run, its four banks included. Cells use RVT first, with LVT and SLVT for repair, and SLVT stays at or below 25% of the cells.
