@@ -3,7 +3,7 @@ package adf_pkg;
   // sizes
   localparam int TABLES = 4;
   localparam int BANKS = 4;
-  localparam int EXTRACTORS = 6;
+  localparam int EXTRACTORS = 8;
   localparam int DESC_BITS = 7;
 
   // scan chains, set from the flop count of the first synthesis
