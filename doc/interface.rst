@@ -148,7 +148,7 @@ Each table has 128 format entries of 64 bits, addressed by the action ID.
    * - [7k+14:7k+13]
      - Descriptor k, field width: 0 for 1 byte, 1 for 2, 2 for 4, 3 for 8
 
-Descriptors 0 to EXTRACTORS-1 are used, and the rest are ignored. The delivered design has 6 extractors (see the plan).
+Descriptors 0 to EXTRACTORS-1 are used, and the rest are ignored. The delivered design has 8 extractors, so every descriptor is used.
 
 Slice
 ~~~~~
