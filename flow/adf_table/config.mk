@@ -1,0 +1,50 @@
+export DESIGN_NAME = adf_table
+export DESIGN_NICKNAME = adf_table
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+export FLOW_LIB_DIR = $(PROJECT_DIR)/flow/lib
+
+# synthesis
+ADF_TABLE_RTL ?= $(addprefix $(PROJECT_DIR)/rtl/,adf_pkg.sv adf_clock_gate.sv adf_action_ram.sv \
+  adf_bank_collar.sv adf_rotator.sv adf_extractor.sv adf_table.sv)
+export VERILOG_FILES = $(ADF_TABLE_RTL)
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/adf_table.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# the stock adder map (FAx1, HAxp5) gives slow carry chains at this period
+export ADDER_MAP_FILE =
+
+# the SRAM views are read in place from the kit
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAX_ROUTING_LAYER = M6
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
+
+# clock tree
+# SDC_FILE is erased before the CTS step, so clock.tcl gets the path under its own name
+export ADF_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
