@@ -4,13 +4,16 @@ TABLE_BUILD = build/adf_table
 TABLE_RESULTS = $(TABLE_BUILD)/results/asap7/adf_table/base
 TABLE_FLOW = flow/adf_table
 
+TABLE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TABLE_FLOW)/config.mk WORK_HOME=$(CURDIR)/$(TABLE_BUILD) \
+  NUM_CORES=$(NUM_CORES)
+
 # the platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has
 # no scan twin, and without it the flops map to DFFHQN (twin SDFH) in every Vt.
 TABLE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TABLE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(TABLE_FLOW)/config.mk WORK_HOME=$(CURDIR)/$(TABLE_BUILD) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TABLE_DONT_USE)'
+# synthesis maps to RVT alone, which leaves LVT and SLVT to timing repair
+TABLE_SYNTH_DONT_USE = $(TABLE_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
 
 FLOW_LIBRARY = $(wildcard flow/lib/*.tcl)
 
@@ -31,10 +34,10 @@ abstract-adf_table: $(TABLE_BUILD)/abstract.done
 # synthesis
 $(TABLE_BUILD)/synth.hash: FORCE
 	$(call hash_inputs,$$($(TABLE_ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p') \
-	  $(TABLE_FLOW)/config.mk flow/sdc/adf_table.sdc flow/lib/cells.tcl,$(TABLE_DONT_USE))
+	  $(TABLE_FLOW)/config.mk flow/sdc/adf_table.sdc flow/lib/cells.tcl,$(TABLE_SYNTH_DONT_USE))
 
 $(TABLE_BUILD)/synth.done: $(TABLE_BUILD)/synth.hash
-	$(TABLE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 	$(TABLE_ORFS) run-yosys RUN_YOSYS_ARGS='-q -c $(CURDIR)/flow/lib/cells.tcl'
 	touch $@
 
@@ -47,9 +50,10 @@ $(TABLE_BUILD)/floorplan.hash: $(TABLE_BUILD)/synth.done FORCE
 # floorplan.tcl places the SRAMs, and the stock macro placer stops with MPL-0065 when every
 # macro is fixed, so its step is replaced by a copy
 $(TABLE_BUILD)/floorplan.done: $(TABLE_BUILD)/floorplan.hash
-	$(TABLE_ORFS) do-2_1_floorplan
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-2_1_floorplan
 	cp $(TABLE_RESULTS)/2_1_floorplan.odb $(TABLE_RESULTS)/2_2_floorplan_macro.odb
-	$(TABLE_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' \
+	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	touch $@
 
 # global placement and its report
@@ -59,7 +63,7 @@ $(TABLE_BUILD)/place.hash: $(TABLE_BUILD)/floorplan.done FORCE
 	  $(FLOW_LIBRARY) flow/sdc/adf_table.sdc,$(TABLE_DONT_USE))
 
 $(TABLE_BUILD)/place.done: $(TABLE_BUILD)/place.hash
-	$(TABLE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/report.tcl RUN_LOG_NAME_STEM=3_report
 	touch $@
 

@@ -7,15 +7,16 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 export FLOW_LIB_DIR = $(PROJECT_DIR)/flow/lib
 
 # synthesis
-ADF_TABLE_RTL ?= $(addprefix $(PROJECT_DIR)/rtl/,adf_pkg.sv adf_clock_gate.sv adf_action_ram.sv \
-  adf_bank_collar.sv adf_rotator.sv adf_extractor.sv adf_table.sv)
-export VERILOG_FILES = $(ADF_TABLE_RTL)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,adf_pkg.sv adf_clock_gate.sv \
+  adf_action_ram.sv adf_bank_collar.sv adf_rotator.sv adf_extractor.sv adf_table.sv)
 export SDC_FILE = $(PROJECT_DIR)/flow/sdc/adf_table.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export CORNER = WC
+# RVT comes first for the flops, ties and clock buffers, and the Makefile keeps LVT and SLVT
+# out of mapping so that they enter only through timing repair
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # the stock adder map (FAx1, HAxp5) gives slow carry chains at this period
