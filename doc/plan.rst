@@ -57,6 +57,45 @@ Units
      - ``adf_operand_register``
      - 1,024-bit operand register and ``op_valid``
 
+Sizes
+-----
+
+The first synthesis of the partition at the slow corner, with six extractors, gave 19,828 cells, of which each extractor took about 1,340. The plan's estimate of 24,000 cells a partition is therefore met most nearly by eight extractors, which use every descriptor of the format entry. The synthesis with eight gave the figures below (hierarchical synthesis, RVT first, before scan and clock trees).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Area (um2)
+   * - ``adf_extractor``
+     - 8
+     - 10,418
+     - 1,060.0
+   * - ``adf_rotator``
+     - 1
+     - 6,376
+     - 656.8
+   * - ``adf_table`` (own logic and registers)
+     - 1
+     - 3,658
+     - 506.0
+   * - ``adf_bank_collar``
+     - 4
+     - 2,372
+     - 308.5
+   * - ``adf_clock_gate``
+     - 11
+     - 11
+     - 2.9
+   * - Partition, without the banks
+     -
+     - 22,835
+     - 2,534.2
+
+The planned size of a partition is corrected to about 23,000 cells, and 24,000 once placed with its buffers and taps.
+
 Pipeline
 --------
 
@@ -179,6 +218,33 @@ Every partition input except ``clk``, ``scan_en`` and ``scan_in`` is registered 
 A slot read goes from the address flop (E2 at the end of cycle s) to the SRAMs (end of s+1) and the first data flop (end of s+2). The selected bank's word is then copied into the 128-bit read holding register (end of s+3), so that a hit in the next cycle can reload the first data flop, and returned over the 64-bit bus in two halves. A slot write takes its data from the write buffer, which the top loads before or in the slot's cycle.
 
 Each lookup carries the BIST select that steered its own SRAM reads, taken from the partition's registered ``bist_run`` in the cycle in which the address flop drives the SRAMs. The top computes the same select for the hit (its own ``bist_run`` output one cycle earlier), sets the hit's error bit, and raises ``hit_error``, so that ``op_valid`` and ``hit_error`` can never both answer one hit.
+
+Partition budgets
+-----------------
+
+Every path across the partition edge runs between a register of the top and a register of the partition. The partition registers every input except ``clk``, ``scan_en`` and ``scan_in`` at its north edge and drives every output from a register, and the top's registers on these paths sit in the north or south strip. Both levels count their port delays from the mean clock arrival at their registers, so the clock latency drops out and the two sides share the 913 ps that remain of the 943 ps period after the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Every port but ``clk``
+     - func, bist
+     - 20 to 600
+     - 0 to 600
+   * - Every port but ``clk``
+     - shift
+     - 0 to 5,000
+     - 0 to 5,000
+
+The maximum of 600 ps is the top's share. It holds the clock-to-output of a top register, about 100 ps at SS, and the route along the strip, which is longest (up to about 300 um) for the agent at the west end and the BIST controller in the middle. The partition keeps 313 ps for the port buffer, the route from the pin to its register in the channel and the setup time, or for the clock-to-output and the route back to the pin. At global placement, at SS with ideal clocks, the worst input path (``cfg_bank`` to an E2 chip enable register) needs 185 ps of it with the setup time, and the worst output path (``slice_data``) 229 ps. The partition's share does not grow with the outline, since the input registers sit at the north end of the channel and the slice registers along the south edge.
+
+The minimum input delay of 20 ps lies below the clock-to-output of every flop of the kit at FF (22 ps for an SLVT DFFHQNx1 at its smallest load, 21 ps after the early derate), so the partition holds against a top register with no wire in between. The minimum output delay of 0 leaves the top's hold check to the partition's clock-to-output alone. Inputs are driven by BUFx4_ASAP7_75t_R and outputs loaded with 10 fF, as at the top.
+
+In shift every port takes half the 10 ns period, the same budget as the top's ports. ``scan_en`` is held low in func and bist and high in shift. ``scan_in`` and ``scan_out`` keep the full-rate budgets in func and bist, because their chains are stitched by location after placement and their end flops can lie anywhere in the channel.
 
 BIST
 ----

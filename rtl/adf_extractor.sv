@@ -1,9 +1,7 @@
-module adf_extractor import adf_pkg::*; #(
-  parameter int DEST_BYTE = 0
-) (
+module adf_extractor import adf_pkg::*; (
   input  logic [255:0]         entry,
   input  logic [DESC_BITS-1:0] descriptor,
-  output logic [255:0]         field
+  output logic [63:0]          field
 );
 
   logic [4:0] source;
@@ -47,6 +45,8 @@ module adf_extractor import adf_pkg::*; #(
   logic [7:0]       keep;
   logic [7:0][7:0]  masked;
 
+  assign field = masked;
+
   assign keep = {{4{width == 2'd3}}, {2{width >= 2'd2}}, width != 2'd0, 1'b1};
 
   always_comb begin
@@ -54,8 +54,5 @@ module adf_extractor import adf_pkg::*; #(
       masked[j] = window[j] & {8{keep[j]}};
     end
   end
-
-  // placement, dropping the bytes past slice byte 31
-  assign field = {192'b0, masked} << (8 * DEST_BYTE);
 
 endmodule

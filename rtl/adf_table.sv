@@ -408,13 +408,11 @@ module adf_table import adf_pkg::*; (
   end
 
   // extractors
-  logic [255:0] fields [EXTRACTORS];
+  logic [63:0] fields [EXTRACTORS];
   logic [255:0] slice_next;
 
   for (genvar k = 0; k < EXTRACTORS; k++) begin : g_extractor
-    adf_extractor #(
-      .DEST_BYTE(k < 4 ? 8 * k : 8 * (k - 4) + 4)
-    ) u_extractor (
+    adf_extractor u_extractor (
       .entry     (e5_entry),
       .descriptor(e5_desc[DESC_BITS*k +: DESC_BITS]),
       .field     (fields[k])
@@ -424,7 +422,7 @@ module adf_table import adf_pkg::*; (
   always_comb begin
     slice_next = '0;
     for (int k = 0; k < EXTRACTORS; k++) begin
-      slice_next = slice_next | fields[k];
+      slice_next = slice_next | ({192'b0, fields[k]} << (8 * (k < 4 ? 8 * k : 8 * (k - 4) + 4)));
     end
   end
 

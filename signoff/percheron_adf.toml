@@ -2,7 +2,7 @@ include = "signoff/percheron_adf.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/percheron_adf/results/asap7/percheron_adf/base/1_synth.v"
+synth = "build/percheron_adf/results/asap7/percheron_adf/base/1_2_yosys.v"
 odb = "build/percheron_adf/results/asap7/percheron_adf/base/6_final.odb"
 gds = "build/percheron_adf/results/asap7/percheron_adf/base/6_final.gds"
 
