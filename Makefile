@@ -80,3 +80,5 @@ $(TABLE_BUILD)/abstract.done: $(TABLE_BUILD)/abstract.hash
 	touch $@
 
 FORCE:
+
+include ci.mk

@@ -1,0 +1,39 @@
+# checks of every landing: model, lock, bench, partition placement, early sign-off, floorplan targets
+
+SIGNOFF ?= signoff
+CHECKS = build/checks
+TABLE_PLACED = $(TABLE_RESULTS)/3_3_place_gp.odb
+TOP_RESULTS = build/percheron_adf/results/asap7/percheron_adf/base
+
+.PHONY: ci ci-model ci-lock ci-bench ci-table ci-top ci-targets ci-targets-fault
+
+ci: ci-model ci-lock ci-bench ci-table ci-top ci-targets ci-targets-fault
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-bench:
+	$(SIGNOFF) run signoff/adf_table.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/percheron_adf.toml --only lock,design,bench
+
+ci-table: place-adf_table
+	$(SIGNOFF) run signoff/adf_table.toml --early $(TABLE_PLACED)
+
+ci-top: synth-percheron_adf
+	$(SIGNOFF) run signoff/percheron_adf.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+ci-targets: place-adf_table
+	@mkdir -p $(CHECKS)
+	LEVEL=adf_table ODB=$(TABLE_PLACED) REPORT=$(CHECKS)/adf_table_targets.txt \
+	  openroad -exit -no_init scripts/check_targets.tcl
+
+# the target check must reject a bank turned R90
+ci-targets-fault: place-adf_table
+	@mkdir -p $(CHECKS)
+	openroad -exit -no_init -python tests/cases/turn_bank.py $(TABLE_PLACED) $(CHECKS)/turned_bank.odb
+	! LEVEL=adf_table ODB=$(CHECKS)/turned_bank.odb REPORT=$(CHECKS)/turned_bank_targets.txt \
+	  openroad -exit -no_init scripts/check_targets.tcl > $(CHECKS)/turned_bank.log 2>&1
+	grep -q "u_bank0/u_macro is placed R90" $(CHECKS)/turned_bank.log

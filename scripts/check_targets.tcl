@@ -1,0 +1,300 @@
+# Holds a placed level to the floorplan and scan targets of the plan.
+# openroad -exit -no_init scripts/check_targets.tcl with LEVEL, ODB, REPORT set in the environment;
+# the top also reads TABLE_REPORT, the partition's report.
+
+set level $::env(LEVEL)
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set faults {}
+set figures [dict create]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc fail {text} {
+  lappend ::faults $text
+  puts "FAIL $text"
+}
+
+proc pass {text} {
+  puts "pass $text"
+}
+
+proc package_value {name} {
+  set text [read [open rtl/adf_pkg.sv]]
+  if {![regexp "localparam int $name = (\\d+);" $text -> value]} {
+    error "adf_pkg.sv has no value for $name"
+  }
+  return $value
+}
+
+proc config_value {file name} {
+  foreach line [split [read [open $file]] "\n"] {
+    if {[regexp "^export $name\\s*\\??=\\s*(\\S+)" $line -> value]} {
+      return $value
+    }
+  }
+  error "$file sets no $name"
+}
+
+# macros and cells
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# orientation
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    fail "[$inst getName] is placed [$inst getOrient], not R0, R180, MX or MY"
+  }
+}
+pass "[llength $macros] macros checked for orientation"
+
+# utilization counted flat
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp {^(DFF|SDF)} [$master getName]]} {
+    incr flops
+  }
+}
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+dict set figures core_area_um2 $core_area
+dict set figures cell_area_um2 $cell_area
+dict set figures macro_area_um2 $macro_area
+dict set figures flops $flops
+
+# keep-outs: a hard placement blockage over each macro and 1 um around it, clipped to the core
+set halo [expr {round(1.0 * $dbu)}]
+set blockages [lmap blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { continue }
+  $blockage getBBox
+}]
+set bare 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  set covered 0
+  foreach area $blockages {
+    if {[$area xMin] <= $x0 && [$area yMin] <= $y0 && [$area xMax] >= $x1 && [$area yMax] >= $y1} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    incr bare
+    fail "[$inst getName] has no keep-out of 1 um"
+  }
+}
+if {$bare == 0} {
+  pass "every macro kept out with 1 um around it"
+}
+
+# pin sides
+set die [$block getDieArea]
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+
+proc pin_layer_number {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [[$box getTechLayer] getRoutingLevel]
+}
+
+if {$level eq "adf_table"} {
+  set sides {slice_* south * north}
+  set max_layer M6
+  set config flow/adf_table/config.mk
+} else {
+  set sides {clk north hit_* north op_* south cfg_in_* west rst_n west scan_en west scan_in* west cfg_out_* east scan_out* east}
+  set max_layer M7
+  set config flow/percheron_adf/config.mk
+}
+set misplaced 0
+set top_level [[[[ord::get_db] getTech] findLayer $max_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[llength [$bterm getBPins]] == 0} {
+    fail "$name is not placed"
+    continue
+  }
+  set wanted ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set wanted $side
+      break
+    }
+  }
+  set side [pin_side $bterm]
+  if {$wanted ne "" && $side ne $wanted} {
+    incr misplaced
+    if {$misplaced <= 5} {
+      fail "$name is on the $side edge, not $wanted"
+    }
+  }
+  if {[pin_layer_number $bterm] > $top_level} {
+    fail "$name is above $max_layer"
+  }
+}
+if {$misplaced == 0} {
+  pass "every pin on its edge, none above $max_layer"
+}
+
+# routing layers in the flow settings
+set setting [config_value $config MAX_ROUTING_LAYER]
+if {$setting ne $max_layer} {
+  fail "$config routes signals to $setting, not $max_layer"
+} else {
+  pass "$config routes signals to $max_layer"
+}
+
+# scan chain capacity: at most 250 flops a chain with about 10% to spare
+if {$level eq "adf_table"} {
+  set chains [package_value TABLE_CHAINS]
+} else {
+  set chains [package_value TOP_CHAINS]
+}
+set longest [expr {($flops + $chains - 1) / $chains}]
+dict set figures scan_chains $chains
+dict set figures scan_chain_length $longest
+if {$longest > 250} {
+  fail "$flops flops in $chains chains give $longest a chain, over 250"
+} elseif {$longest > 225} {
+  fail "$flops flops in $chains chains give $longest a chain, under 10% spare"
+} else {
+  pass "$flops flops in $chains chains, at most $longest a chain"
+}
+
+if {$level eq "adf_table"} {
+  # banks: 2 x 2, pins facing the central channel, orientations of the plan
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set height [expr {([$core yMin] + [$core yMax]) / 2}]
+  set banks 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+      continue
+    }
+    incr banks
+    set box [$inst getBBox]
+    set east [expr {[$box xMin] > $middle}]
+    set upper [expr {[$box yMin] > $height}]
+    set wanted [lindex {{R180 MY} {MX R0}} $east $upper]
+    if {[$inst getOrient] ne $wanted} {
+      fail "[$inst getName] is [$inst getOrient], the plan places it $wanted"
+    }
+    set pin_x 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        set pin_x [expr {$pin_x + ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0}]
+        incr count
+      }
+    }
+    set pin_x [expr {$pin_x / $count}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {($pin_x > $centre) == $east} {
+      fail "[$inst getName] has its pins away from the central channel"
+    }
+  }
+  if {$banks != 4} {
+    fail "$banks action banks, not 4"
+  } else {
+    pass "4 banks in 2 x 2 with pins facing the channel"
+  }
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+} else {
+  # partitions in table order with channels of 10 um at most
+  set tables {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "adf_table"} {
+      lappend tables $inst
+    }
+  }
+  set tables [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tables]
+  set names [lmap inst $tables {$inst getName}]
+  if {$names ne {u_table0 u_table1 u_table2 u_table3}} {
+    fail "partitions from west to east are $names"
+  }
+  for {set i 1} {$i < [llength $tables]} {incr i} {
+    set gap [um [expr {[[[lindex $tables $i] getBBox] xMin] - [[[lindex $tables [expr {$i - 1}]] getBBox] xMax]}]]
+    dict set figures channel_${i}_um $gap
+    if {$gap > 10.0} {
+      fail "channel $i is [format %.2f $gap] um wide, over 10"
+    }
+  }
+  pass "partitions in table order, channels [lmap i {1 2 3} {format %.2f [dict get $figures channel_${i}_um]}] um"
+
+  # format tables upright in the channels between tables 0 and 1 and between 2 and 3
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    if {![regexp {u_hit(\d)} [$inst getName] -> table]} {
+      fail "[$inst getName] belongs to no hit stage"
+      continue
+    }
+    set left [lindex $tables [expr {$table < 2 ? 0 : 2}]]
+    set right [lindex $tables [expr {$table < 2 ? 1 : 3}]]
+    set box [$inst getBBox]
+    if {[$box xMin] < [[$left getBBox] xMax] || [$box xMax] > [[$right getBBox] xMin]} {
+      fail "[$inst getName] is not in the channel beside table $table"
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      fail "[$inst getName] is not upright"
+    }
+  }
+
+  # flat: the partitions' own cells from their level's report
+  set table_report [read [open $::env(TABLE_REPORT)]]
+  if {![regexp {cell_area_um2 ([\d.]+)} $table_report -> table_cells]} {
+    error "$::env(TABLE_REPORT) gives no cell_area_um2"
+  }
+  set utilization [expr {100.0 * ($cell_area + 4 * $table_cells + $macro_area) / $core_area}]
+}
+
+dict set figures utilization_flat_pct $utilization
+puts [format "flat utilization %.1f%% of %.0f um2" $utilization $core_area]
+if {$level ne "adf_table" && $utilization > 56.0} {
+  fail [format "flat utilization %.1f%% is over the 53%% target by more than 3 points" $utilization]
+}
+
+set out [open $::env(REPORT) w]
+dict for {key value} $figures {
+  puts $out "$key $value"
+}
+puts $out "faults [llength $faults]"
+close $out
+
+if {[llength $faults]} {
+  puts "TARGETS FAIL $level: [llength $faults] faults"
+  exit 1
+}
+puts "TARGETS PASS $level"
