@@ -87,7 +87,9 @@ module adf_hit_stage import adf_pkg::*; (
   assign format_write = slot & mem_format & mem_write;
 
   // a hit fails here when its slot is taken, its table is off, or either
-  // its own format read or the partition's action reads go to the bist side
+  // its own format read or the partition's action reads go to the bist side.
+  // the table enable is taken now and not with the format checks, because a
+  // hit offered before an enable write is received must see the old value
   assign e1_bad = e1_hit & (slot | ~table_enable | bist_run | bist_select);
   assign e1_good = e1_hit & ~e1_bad;
 

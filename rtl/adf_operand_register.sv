@@ -17,36 +17,41 @@ module adf_operand_register import adf_pkg::*; (
   end
 
   // slice registers
+  // load only with reset_n high, because a slice that arrives in reset gets
+  // no op_valid and op_data must hold
+  logic [TABLES-1:0] slice_load;
   logic [TABLES-1:0] slice_clk;
   logic [255:0]      operand0;
   logic [255:0]      operand1;
   logic [255:0]      operand2;
   logic [255:0]      operand3;
 
+  assign slice_load = slice_valid & {TABLES{reset_n}};
+
   adf_clock_gate u_slice0_gate (
     .clk        (clk),
-    .enable     (slice_valid[0]),
+    .enable     (slice_load[0]),
     .test_enable(scan_en),
     .gated_clk  (slice_clk[0])
   );
 
   adf_clock_gate u_slice1_gate (
     .clk        (clk),
-    .enable     (slice_valid[1]),
+    .enable     (slice_load[1]),
     .test_enable(scan_en),
     .gated_clk  (slice_clk[1])
   );
 
   adf_clock_gate u_slice2_gate (
     .clk        (clk),
-    .enable     (slice_valid[2]),
+    .enable     (slice_load[2]),
     .test_enable(scan_en),
     .gated_clk  (slice_clk[2])
   );
 
   adf_clock_gate u_slice3_gate (
     .clk        (clk),
-    .enable     (slice_valid[3]),
+    .enable     (slice_load[3]),
     .test_enable(scan_en),
     .gated_clk  (slice_clk[3])
   );
