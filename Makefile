@@ -82,3 +82,4 @@ $(TABLE_BUILD)/abstract.done: $(TABLE_BUILD)/abstract.hash
 FORCE:
 
 include ci.mk
+include flow/percheron_adf/top.mk

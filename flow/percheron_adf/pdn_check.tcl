@@ -1,0 +1,3 @@
+source $::env(FLOW_LIB_DIR)/checks.tcl
+
+check_supplies
