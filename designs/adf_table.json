@@ -48,7 +48,10 @@
       "+test=errors",
       "+test=bist",
       "+test=bist_fault_action",
-      "+test=bist_fault_format"
+      "+test=bist_fault_format",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=patterns"
     ]
   },
   "spec": "doc/plan.rst",
