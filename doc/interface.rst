@@ -108,16 +108,16 @@ Table t (0 to 3) uses its own slice of each per-table bus.
      - Scan shift enable, low in functional and BIST operation
    * - ``scan_in``
      - in
-     - 42
+     - 38
      -
      - Scan chain inputs (chain list in the test description)
    * - ``scan_out``
      - out
-     - 42
+     - 38
      -
      - Scan chain outputs
 
-Scan chains 0 to 9 belong to the top. Chains 10+8t to 17+8t belong to table partition t, so that no chain crosses a partition edge.
+Scan chains 0 to 9 belong to the top. Chains 10+7t to 16+7t belong to table partition t, so that no chain crosses a partition edge.
 
 Lookups
 -------

@@ -45,11 +45,11 @@ Every flop is a scan flop (``SDFH`` of the kit, whose scan output is inverted), 
    * - 0 to 9
      - ``scan_in[9:0]``, ``scan_out[9:0]``
      - Top
-   * - 10+8t to 17+8t
-     - ``scan_in[17+8t:10+8t]``, ``scan_out[17+8t:10+8t]``
+   * - 10+7t to 16+7t
+     - ``scan_in[16+7t:10+7t]``, ``scan_out[16+7t:10+7t]``
      - Partition t (0 to 3)
 
-The chain order, the flop count of each chain and the inversions along it are written by the flow with the final netlist.
+The chains are stitched by location after placement. The first synthesis gave 2,106 flops in the top (10 chains of at most 211, 16% spare) and 1,559 in each partition (7 chains of at most 223, 11% spare).
 
 At-speed functional patterns
 ----------------------------

@@ -8,7 +8,7 @@ package adf_pkg;
 
   // scan chains, set from the flop count of the first synthesis
   localparam int TOP_CHAINS = 10;
-  localparam int TABLE_CHAINS = 8;
+  localparam int TABLE_CHAINS = 7;
   localparam int SCAN_CHAINS = TOP_CHAINS + TABLES * TABLE_CHAINS;
 
 endpackage
