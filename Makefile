@@ -83,3 +83,9 @@ FORCE:
 
 include ci.mk
 include flow/percheron_adf/top.mk
+
+# SRAM input hold and setup and the read data cycle at the placed partition, one corner a session
+.PHONY: sram-timing-adf_table
+sram-timing-adf_table: $(TABLE_BUILD)/place.done
+	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/sram_timing.tcl CORNER=BC
+	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/sram_timing.tcl CORNER=WC
