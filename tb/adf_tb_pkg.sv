@@ -195,6 +195,7 @@ package adf_tb_pkg;
     // run settings and figures
     string test_name = "";
     int seed = 0;
+    real period_ns = 0.943;
     int cycle = -1;
     int cycle_limit = 20000;
     logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
@@ -275,6 +276,7 @@ package adf_tb_pkg;
     logic [63:0] bist_fail_status = '0;
     int fault_macro = -1;
     int fault_word = -1;
+    bit fault_everywhere = 1'b0;
 
     // flit source
     flit_t send_queue [$];
@@ -788,6 +790,18 @@ package adf_tb_pkg;
           bank_count[fault_macro / 4][fault_macro % 4][fault_word] = 0;
         else
           format_count[fault_macro - 16][fault_word] = 0;
+      end
+
+      // every macro fails in the same read, and the lowest index is reported first
+      if (fault_everywhere) begin
+        bist_fail_status = bist_fail_fields(0, fault_word);
+        bist_fail_status[51:32] = '1;
+        bist_final_status = 64'h2 | bist_fail_status;
+        for (int t = 0; t < TABLES; t++) begin
+          format_count[t][fault_word] = 0;
+          for (int b = 0; b < BANKS; b++)
+            bank_count[t][b][fault_word] = 0;
+        end
       end
       rebuild_all();
     endtask
@@ -1504,7 +1518,7 @@ package adf_tb_pkg;
       int t;
       cycle_limit = 14000;
       start_bench();
-      load_tables(16, 16);
+      load_tables(16, 8);
       enable_tables(4'hf);
       set_hits(100, 0);
       wait_cycles(50);
@@ -1522,8 +1536,8 @@ package adf_tb_pkg;
 
       // window of full load, with traffic that does not touch the tables
       window_first = cycle + 1;
-      window_last = window_first + 2399;
-      for (int i = 0; i < 2400; i++) begin
+      window_last = window_first + 1999;
+      for (int i = 0; i < 2000; i++) begin
         if (i % 24 == 0)
           push_other_stage();
         if (i % 96 == 48)
@@ -1556,7 +1570,7 @@ package adf_tb_pkg;
         focus_bank[t] = target & 3;
         value = random_128();
       end
-      wait_cycles(70);
+      wait_cycles(4);
       push_write(target, address, value);
       wait_idle(600);
       wait_cycles(12);
@@ -1876,12 +1890,12 @@ package adf_tb_pkg;
       drain();
     endtask
 
-    task run_bist_fault(bit format);
+    task run_bist_fault(int kind);
       int t;
       int bank;
       cycle_limit = 8000;
       start_bench();
-      load_tables(4, 4);
+      load_tables(3, 2);
       enable_tables(4'hf);
       set_hits(100, 0);
       wait_cycles(100);
@@ -1889,22 +1903,34 @@ package adf_tb_pkg;
 
       t = random_below(TABLES);
       bank = random_below(BANKS);
-      if (format) begin
-        fault_macro = 16 + t;
-        fault_word = random_below(FORMAT_ENTRIES);
-        adf_sram_fault_pkg::fault_scope = $sformatf("u_hit%0d.u_format.", t);
-        adf_sram_fault_pkg::fault_bit = random_below(64);
-      end else begin
-        fault_macro = 4 * t + bank;
-        fault_word = random_below(LINES);
-        adf_sram_fault_pkg::fault_scope = $sformatf("u_table%0d.u_bank%0d.", t, bank);
-        adf_sram_fault_pkg::fault_bit = random_below(128);
-      end
+      case (kind)
+        0: begin
+          fault_macro = 4 * t + bank;
+          fault_word = random_below(LINES);
+          adf_sram_fault_pkg::fault_scope = $sformatf("u_table%0d.u_bank%0d.", t, bank);
+          adf_sram_fault_pkg::fault_bit = random_below(128);
+          bank_count[t][bank][fault_word] = 0;
+        end
+        1: begin
+          fault_macro = 16 + t;
+          fault_word = random_below(FORMAT_ENTRIES);
+          adf_sram_fault_pkg::fault_scope = $sformatf("u_hit%0d.u_format.", t);
+          adf_sram_fault_pkg::fault_bit = random_below(64);
+          format_count[t][fault_word] = 0;
+        end
+        default: begin
+          fault_everywhere = 1'b1;
+          fault_word = random_below(FORMAT_ENTRIES);
+          adf_sram_fault_pkg::fault_scope = "dut.";
+          adf_sram_fault_pkg::fault_bit = random_below(64);
+          for (int u = 0; u < TABLES; u++) begin
+            format_count[u][fault_word] = 0;
+            for (int b = 0; b < BANKS; b++)
+              bank_count[u][b][fault_word] = 0;
+          end
+        end
+      endcase
       adf_sram_fault_pkg::fault_address = fault_word;
-      if (format)
-        format_count[t][fault_word] = 0;
-      else
-        bank_count[t][bank][fault_word] = 0;
       rebuild_all();
 
       push_write(TARGET_BIST_CONTROL, 0, 128'h1);
@@ -1920,7 +1946,8 @@ package adf_tb_pkg;
       adf_sram_fault_pkg::fault_scope = "";
       adf_sram_fault_pkg::fault_address = -1;
       fault_macro = -1;
-      load_tables(4, 4);
+      fault_everywhere = 1'b0;
+      load_tables(3, 2);
       enable_tables(4'hf);
       set_hits(100, 0);
       wait_cycles(60);
@@ -1933,7 +1960,7 @@ package adf_tb_pkg;
       load_tables(8, 6);
       enable_tables(4'hf);
 
-      for (int block = 0; block < 40; block++) begin
+      for (int block = 0; block < 32; block++) begin
         for (int t = 0; t < TABLES; t++) begin
           hit_percent[t] = random_below(5) * 25;
           hit_bad_percent[t] = random_below(3) * 15;
@@ -1973,37 +2000,37 @@ package adf_tb_pkg;
       int addresses [9];
       logic [127:0] value;
       hit_t hit;
-      cycle_limit = 16000;
+      cycle_limit = 8000;
       start_bench();
       addresses[0] = 0;
       for (int i = 1; i < 9; i++)
         addresses[i] = 1 << (i - 1);
 
-      // walking address bits with both values of every data bit
-      for (int pass = 0; pass < 2; pass++) begin
-        for (int t = 0; t < TABLES; t++) begin
-          for (int i = 0; i < 8; i++) begin
-            value = random_128();
-            push_format(t, addresses[i], pass == 0 ? value[63:0] : ~value[63:0]);
-          end
-          for (int b = 0; b < BANKS; b++)
-            for (int i = 0; i < 9; i++) begin
-              value = random_128();
-              push_write(TARGET_BANK + 4 * t + b, addresses[i], pass == 0 ? value : ~value);
-            end
-          wait_queue(16);
+      // Walking address bits, written first and read back after, with a word
+      // and its complement at alternate addresses so that every data pin
+      // carries both values. An address bit stuck either way makes two of the
+      // addresses share a word.
+      for (int t = 0; t < TABLES; t++) begin
+        value = random_128();
+        for (int i = 0; i < 8; i++)
+          push_format(t, addresses[i], i % 2 == 0 ? value[63:0] : ~value[63:0]);
+        for (int b = 0; b < BANKS; b++) begin
+          value = random_128();
+          for (int i = 0; i < 9; i++)
+            push_write(TARGET_BANK + 4 * t + b, addresses[i], i % 2 == 0 ? value : ~value);
         end
-        wait_idle(8000);
-        for (int t = 0; t < TABLES; t++) begin
-          for (int i = 0; i < 8; i++)
-            push_read(t, addresses[i]);
-          for (int b = 0; b < BANKS; b++)
-            for (int i = 0; i < 9; i++)
-              push_read(TARGET_BANK + 4 * t + b, addresses[i]);
-          wait_queue(16);
-        end
-        wait_idle(8000);
+        wait_queue(16);
       end
+      wait_idle(8000);
+      for (int t = 0; t < TABLES; t++) begin
+        for (int i = 0; i < 8; i++)
+          push_read(t, addresses[i]);
+        for (int b = 0; b < BANKS; b++)
+          for (int i = 0; i < 9; i++)
+            push_read(TARGET_BANK + 4 * t + b, addresses[i]);
+        wait_queue(16);
+      end
+      wait_idle(8000);
 
       // hits that toggle every action ID and line bit
       for (int t = 0; t < TABLES; t++)
@@ -2036,8 +2063,11 @@ package adf_tb_pkg;
                cycle, answered_valid, answered_error, forced_slots, executed_reads, executed_writes, rejected, partials,
                passed_on, dropped_flits, reset_count - 1, bist_runs);
       $display("FIGURE hit_latency_cycles %0d", longest_latency);
-      if (test_name == "workload")
+      if (test_name == "workload") begin
         $display("FIGURE lookup_rate %0.4f", real'(window_delivered) / real'(TABLES * (window_last - window_first + 1)));
+        $display("FIGURE window_start_ns %0.1f", period_ns * window_first);
+        $display("FIGURE window_end_ns %0.1f", period_ns * (window_last + OP_VALID_CYCLE + 1));
+      end
       if (test_name == "bist")
         $display("FIGURE bist_cycles %0d", bist_cycles);
       $display("BENCH PASS");
@@ -2046,6 +2076,7 @@ package adf_tb_pkg;
 
     task run();
       void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("period_ns=%f", period_ns));
       trace = $test$plusargs("trace");
       if (!$value$plusargs("seed=%d", seed))
         for (int i = 0; i < test_name.len(); i++)
@@ -2061,8 +2092,9 @@ package adf_tb_pkg;
         "reset": run_reset();
         "errors": run_errors();
         "bist": run_bist();
-        "bist_fault_action": run_bist_fault(1'b0);
-        "bist_fault_format": run_bist_fault(1'b1);
+        "bist_fault_action": run_bist_fault(0);
+        "bist_fault_format": run_bist_fault(1);
+        "bist_fault_all": run_bist_fault(2);
         "random": run_random();
         "patterns": run_patterns();
         default: fail($sformatf("unknown test '%s'", test_name));

@@ -29,6 +29,7 @@ runs=(
   "+test=bist"
   "+test=bist_fault_action"
   "+test=bist_fault_format"
+  "+test=bist_fault_all"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=patterns"
@@ -37,15 +38,15 @@ runs=(
 # The Verilator runtime prints its own summary after the last line of the
 # bench unless it is told to be quiet.
 failures=0
-total_start=$(date +%s.%N)
+total_start=$(date +%s%N)
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   log="$out/$name.log"
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   # shellcheck disable=SC2086
   timeout 60 "$out/obj/bench" +verilator+quiet $run +period_ns=0.943 > "$log" 2>&1
   code=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  ms=$((($(date +%s%N) - start) / 1000000))
   last=$(tail -n 1 "$log")
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
     verdict=pass
@@ -53,7 +54,7 @@ for run in "${runs[@]}"; do
     verdict=FAIL
     failures=$((failures + 1))
   fi
-  printf '%-24s %-4s %6.2f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -h -e '^FIGURE' -e '^BENCH FAIL' "$log" | tr '\n' ' ')"
+  printf '%-24s %-4s %4d ms  %s\n' "$run" "$verdict" "$ms" "$(grep -h -e '^FIGURE' -e '^BENCH FAIL' "$log" | tr '\n' ' ')"
 done
-printf 'total %.2f s, %d of %d runs failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failures" "${#runs[@]}"
+printf 'runs took %d ms, %d of %d failed\n' $((($(date +%s%N) - total_start) / 1000000)) "$failures" "${#runs[@]}"
 [ $failures -eq 0 ]
