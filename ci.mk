@@ -16,8 +16,8 @@ ci-lock:
 	$(SIGNOFF) lock
 
 ci-bench:
-	$(SIGNOFF) run signoff/adf_table.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/percheron_adf.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/adf_table.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/percheron_adf.toml --only lock,design,bench,coverage,mutants
 
 ci-table: place-adf_table
 	$(SIGNOFF) run signoff/adf_table.toml --early $(TABLE_PLACED)

@@ -49,6 +49,7 @@
       "+test=bist",
       "+test=bist_fault_action",
       "+test=bist_fault_format",
+      "+test=bist_fault_all",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=patterns"
