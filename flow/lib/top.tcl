@@ -84,66 +84,122 @@ proc check_sdc_clean {sdc} {
   puts "constraint check: $sdc reads without a warning"
 }
 
+# The free spans beside a macro, west and east, up to the nearest macro or the core edge that
+# overlaps it in y, in database units.
+proc macro_gaps {inst} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  set west [$core xMin]
+  set east [$core xMax]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} {
+      continue
+    }
+    set near [$other getBBox]
+    if {[$near yMin] >= [$box yMax] || [$near yMax] <= [$box yMin]} {
+      continue
+    }
+    if {[$near xMax] <= [$box xMin]} {
+      set west [expr {max($west, [$near xMax])}]
+    } elseif {[$near xMin] >= [$box xMax]} {
+      set east [expr {min($east, [$near xMin])}]
+    }
+  }
+  return [list $west [$box xMin] [$box xMax] $east]
+}
+
+# The long edge that holds every signal pin of a macro, west or east.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    lappend sides [expr {$centre < ([$box xMin] + [$box xMax]) / 2 ? "west" : "east"}]
+  }
+  set sides [lsort -unique $sides]
+  if {[llength $sides] != 1} {
+    error "[$inst getName] has signal pins on both long edges"
+  }
+  return $sides
+}
+
+# The span in front of the pins of an SRAM, from x0 to x1 in um.
+proc pin_gap {inst} {
+  lassign [macro_gaps $inst] west left right east
+  if {[pin_edge $inst] eq "west"} {
+    return [list [microns $west] [microns $left]]
+  }
+  return [list [microns $right] [microns $east]]
+}
+
 # Each SRAM has its signal pins on one long edge. That edge must face the wider of the two
 # gaps beside the macro, and the gap must be at least min_gap wide.
 proc check_sram_access {master_name min_gap} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set faults {}
   foreach inst [instances_of $master_name] {
-    set box [$inst getBBox]
-    set west [expr {[$box xMin] - [$core xMin]}]
-    set east [expr {[$core xMax] - [$box xMax]}]
-    foreach other [$block getInsts] {
-      if {$other eq $inst || ![[$other getMaster] isBlock]} {
-        continue
-      }
-      set near [$other getBBox]
-      if {[$near yMin] >= [$box yMax] || [$near yMax] <= [$box yMin]} {
-        continue
-      }
-      if {[$near xMax] <= [$box xMin]} {
-        set west [expr {min($west, [$box xMin] - [$near xMax])}]
-      } elseif {[$near xMin] >= [$box xMax]} {
-        set east [expr {min($east, [$near xMin] - [$box xMax])}]
-      }
-    }
-
-    set sides {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      lappend sides [expr {$centre < ([$box xMin] + [$box xMax]) / 2 ? "west" : "east"}]
-    }
-    set sides [lsort -unique $sides]
-    if {[llength $sides] != 1} {
-      lappend faults "[$inst getName] has signal pins on both long edges"
-      continue
-    }
-    if {$sides eq "west"} {
-      set pin_gap $west
-      set back_gap $east
+    lassign [macro_gaps $inst] west left right east
+    set side [pin_edge $inst]
+    set west_gap [microns [expr {$left - $west}]]
+    set east_gap [microns [expr {$east - $right}]]
+    if {$side eq "west"} {
+      set pin_gap $west_gap
+      set back_gap $east_gap
     } else {
-      set pin_gap $east
-      set back_gap $west
+      set pin_gap $east_gap
+      set back_gap $west_gap
     }
     if {$pin_gap < $back_gap} {
       lappend faults [format "%s faces its narrower gap (%.3f um against %.3f um)" \
-        [$inst getName] [microns $pin_gap] [microns $back_gap]]
+        [$inst getName] $pin_gap $back_gap]
     }
-    if {[microns $pin_gap] < $min_gap} {
+    if {$pin_gap < $min_gap} {
       lappend faults [format "%s has %.3f um in front of its pins, less than %.3f um" \
-        [$inst getName] [microns $pin_gap] $min_gap]
+        [$inst getName] $pin_gap $min_gap]
     }
     puts [format "sram access: %s pins %s, %.3f um in front, %.3f um behind" \
-      [$inst getName] $sides [microns $pin_gap] [microns $back_gap]]
+      [$inst getName] $side $pin_gap $back_gap]
   }
   if {[llength $faults]} {
     error "sram access check failed:\n  [join $faults "\n  "]"
   }
+}
+
+# No supply wire on the layer may stand in front of the pins of an SRAM, where the pin
+# escapes need every track.
+proc check_sram_escapes {master_name layer_name} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach inst [instances_of $master_name] {
+    lassign [pin_gap $inst] from to
+    set x0 [ord::microns_to_dbu $from]
+    set x1 [ord::microns_to_dbu $to]
+    set box [$inst getBBox]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          if {[$wire xMin] < $x1 && [$wire xMax] > $x0
+              && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+            lappend faults "[$net getName] $layer_name strap in front of [$inst getName]"
+          }
+        }
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "sram escape check failed:\n  [join [lsort -unique $faults] "\n  "]"
+  }
+  puts "sram escape check: no $layer_name supply wire in front of a $master_name"
 }
 
 # Cell and macro area of the block in another database, such as a partition's netlist.

@@ -1,4 +1,6 @@
 source $::env(FLOW_LIB_DIR)/pdn.tcl
+source $::env(FLOW_LIB_DIR)/floorplan.tcl
+source $::env(FLOW_LIB_DIR)/top.tcl
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -10,6 +12,37 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# m5 offset
+# The M5 straps run the full height of the channels. The first offset on the 48 nm pitch that
+# keeps every strap pair 0.1 um clear of the spans in front of the format SRAM pins is taken.
+# pdngen centres the first strap of a pair on the offset.
+set core_west [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set strap_pitch 5.4
+set strap_width 0.12
+set strap_span [expr {2 * $strap_width + 0.072}]
+set gaps [lmap inst [instances_of fakeregfile_128x64] {pin_gap $inst}]
+set m5_offset ""
+for {set step 0} {$step * 0.048 < $strap_pitch} {incr step} {
+  set offset [expr {0.3 + $step * 0.048}]
+  set first [expr {$core_west + $offset - $strap_width / 2}]
+  set clear 1
+  foreach gap $gaps {
+    lassign $gap from to
+    set index [expr {ceil(($from - 0.1 - $strap_span - $first) / $strap_pitch)}]
+    if {$first + $index * $strap_pitch < $to + 0.1} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    set m5_offset [format %.3f $offset]
+    break
+  }
+}
+if {$m5_offset eq ""} {
+  error "no M5 strap offset keeps the format SRAM pins clear"
+}
+puts "m5 straps at offset $m5_offset um"
+
 # core grid
 # Rails and M5 straps feed the cells of the strips and channels. The M8 and M9 mesh spans
 # the whole die and carries the supply pins on M9. There are no M6 straps, because pdngen
@@ -17,7 +50,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 \
+  -pitch $strap_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 connect_layers core M1 M2
