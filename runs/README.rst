@@ -1,0 +1,70 @@
+Percheron-ADF runs
+==================
+
+Every run that decided something is listed here, with a short record beside it. Timing is at SS (0.63 V, 100 C) in the func mode at 943 ps, with 5% derates, 30 ps setup uncertainty and, before the clock trees, ideal clocks and estimated parasitics. Figures that rest on the SRAM models' single (typical) timing view or on their estimated power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - T1
+     - adf_table, 6 extractors
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,214 (19,828 cells)
+     - `Extractor count <table_extractors.rst>`_
+   * - T2
+     - adf_table, 8 extractors, all Vt mapped
+     - global placement
+     - 0
+     - 0
+     -
+     -
+     -
+     -
+     - `Threshold mapping <table_threshold.rst>`_
+   * - T3
+     - adf_table, 8 extractors, RVT mapped
+     - global placement
+     - 0 (+83.6)
+     - 0
+     - +19.8
+     -
+     -
+     - 2,465
+     - `Tie cells on the slice <table_ties.rst>`_
+   * - T4
+     - adf_table, extractor fields placed by the partition
+     - global placement
+     - 0 (+103.9)
+     - 0
+     - +19.4
+     -
+     -
+     - 2,474 (23,962 instances)
+     - `Tie cells on the slice <table_ties.rst>`_
+   * - P1
+     - percheron_adf, first floorplan 312 x 208 um
+     - detailed placement
+     - 0 (+11.5)
+     - 0
+     - -0.3
+     -
+     -
+     - 1,406 top, 55.1% flat
+     - `First top placement <top_place.rst>`_
+
+Hold figures before the clock trees are at SS with ideal clocks and only show that no path is a bare wire; hold is judged at FF after the trees.
