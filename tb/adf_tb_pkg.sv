@@ -1890,6 +1890,40 @@ package adf_tb_pkg;
       drain();
     endtask
 
+    // The flattened partition netlist names a bank u_u_bank<b>, which the
+    // scope u_table<t>.u_bank<b>. does not match. Both names are tried, and a
+    // name is kept when the word, written with the bit clear, reads it as set.
+    task place_bank_fault(int t, int bank);
+      string names [2];
+      logic [127:0] value;
+      int target;
+
+      names[0] = $sformatf("u_table%0d.u_bank%0d.", t, bank);
+      names[1] = $sformatf("u_table%0d.u_u_bank%0d.", t, bank);
+      target = TARGET_BANK + 4 * t + bank;
+      set_hits(0, 0);
+      wait_cycles(8);
+      adf_sram_fault_pkg::fault_bit = random_below(128);
+      foreach (names[i]) begin
+        adf_sram_fault_pkg::fault_scope = names[i];
+        adf_sram_fault_pkg::fault_address = fault_word;
+        value = random_128();
+        value[adf_sram_fault_pkg::fault_bit] = 1'b0;
+        push_write(target, fault_word, value);
+        wait_idle(400);
+        bank_count[t][bank][fault_word] = 0;
+        push_read(target, fault_word);
+        wait_idle(400);
+        if (read_seen[adf_sram_fault_pkg::fault_bit])
+          break;
+      end
+      if (!read_seen[adf_sram_fault_pkg::fault_bit])
+        fail($sformatf("stuck bit could not be placed in bank %0d of table %0d", bank, t));
+      bank_count[t][bank][fault_word] = 0;
+      rebuild_all();
+      set_hits(20, 0);
+    endtask
+
     task run_bist_fault(int kind);
       int t;
       int bank;
@@ -1907,9 +1941,7 @@ package adf_tb_pkg;
         0: begin
           fault_macro = 4 * t + bank;
           fault_word = random_below(LINES);
-          adf_sram_fault_pkg::fault_scope = $sformatf("u_table%0d.u_bank%0d.", t, bank);
-          adf_sram_fault_pkg::fault_bit = random_below(128);
-          bank_count[t][bank][fault_word] = 0;
+          place_bank_fault(t, bank);
         end
         1: begin
           fault_macro = 16 + t;
