@@ -71,6 +71,16 @@ foreach {upper lower west_table orientation} {0 1 0 R0 2 3 2 MY} {
     -orientation $orientation
 }
 
+# keep-outs
+foreach inst [concat [dict values $tables] [dict values $formats]] {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max([microns [$box xMin]] - $halo, $core_west)}] \
+    [expr {max([microns [$box yMin]] - $halo, $core_south)}] \
+    [expr {min([microns [$box xMax]] + $halo, $core_east)}] \
+    [expr {min([microns [$box yMax]] + $halo, $core_north)}]]
+}
+
 # The tie cells were placed beside their loads while the macros still sat at the origin.
 # They go back to the placer, which puts them beside the loads again.
 foreach inst [$block getInsts] {

@@ -43,8 +43,12 @@ $(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.done FORCE
 	  $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl pdn.tcl pdn_check.tcl) \
 	  $(FLOW_LIBRARY),$(TOP_DONT_USE) $(TOP_OUTLINE))
 
+# floorplan.tcl places every macro, and the stock macro placer stops on the keep-outs over
+# them (MPL-0065), so its step is replaced by a copy.
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.hash
-	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS) do-2_1_floorplan
+	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
+	$(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	touch $@
 
 # placement and its report at the slow corner
