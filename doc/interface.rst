@@ -288,7 +288,7 @@ A stage looks at each request in the order of arrival.
 
 A request is illegal when its opcode is reserved, its target is unknown, its length differs from the one stated above, a format address has bit 7 set, or it writes the BIST status register. A stage forwards the header of a request only after it has received the whole request, and the header of an executed request only after its effect is complete: a hit offered after that header has left on ``cfg_out`` sees the new contents, and a hit offered before the request's last flit is accepted on ``cfg_in`` sees the old. A hit in between sees either the old or the new format entry or bank word, never a mix of the two.
 
-A header flit that arrives while data flits of the previous request are still due ends that request. It is forwarded with done and error set and its length set to the data flits that did arrive, followed by those flits, and the new header starts the next request. A data flit that arrives while no request is open is dropped.
+A header flit that arrives while data flits of the previous request are still due ends that request. It is forwarded with done and error set and its length set to the data flits that did arrive, followed by those flits, and the new header starts the next request. The hop count and the other fields of the cut request are forwarded unchanged. A data flit that arrives while no request is open is dropped.
 
 Registers
 ~~~~~~~~~
@@ -337,12 +337,12 @@ Registers
      - 0
      - Sticky fail bit of each macro, bit 32+m for macro m
 
-Unlisted register bits read as 0 and are ignored on a write. Register accesses take effect without waiting, except table-enable writes during a BIST run.
+Unlisted register bits read as 0 and are ignored on a write. Register accesses take effect without waiting, except table-enable writes during a BIST run. Requests are handled one at a time in the order of arrival, so any request behind a waiting one waits too.
 
 Slots
 ~~~~~
 
-A read or write of a format table or an action bank of table t uses one slot of that table's pipeline, so that no memory is read and written at one address in one cycle. The access takes the first cycle in which table t has no hit to serve. While the hits go on, it waits at most 64 cycles, and then it takes the slot of the next hit, which fails with ``hit_error``. So each memory access makes at most one hit of its table fail, and makes none where table t has a free cycle within 64 cycles. Memory accesses wait while the BIST runs. Accesses of other tables and register accesses never touch table t's hits.
+A read or write of a format table or an action bank of table t uses one slot of that table's pipeline, so that no memory is read and written at one address in one cycle. The access is ready once its whole request has been received (and, for a write of an action bank, its word has been passed to the partition, which takes two cycles). It then takes the first cycle in which table t has no hit to serve. While the hits go on, it waits at most 64 cycles, and then it takes the slot of the next hit, which fails with ``hit_error``. So each memory access makes at most one hit of its table fail, and makes none where table t has a free cycle within 64 cycles. Memory accesses wait while the BIST runs. Accesses of other tables and register accesses never touch table t's hits.
 
 Reset
 -----
@@ -367,14 +367,14 @@ Reset clears the valid and error pipelines, the configuration agent and its buff
    * - ``cfg_out_ready``
      - Ignored from cycle F+1 to R
    * - ``op_data``, ``cfg_out_data``, ``cfg_out_head``
-     - Hold their values, undefined after power-up until the first transfer
+     - Hold their values from cycle F+2 until the next transfer, undefined after power-up until the first one
 
 A flit accepted in cycle F is lost, together with the rest of its request. After reset the stage drops flits until it receives a header. A hit accepted within the 8 cycles before cycle F is answered at most once. Since the tables are disabled after reset, hits fail until the host enables them.
 
 Memory BIST
 -----------
 
-Writing 1 to the BIST control register starts the BIST on all 20 macros at once, with the four partitions in parallel. The start clears every table enable and the status register. The run takes 5,120 operations on each action bank (March C-, 10 operations a word over 256 words, with a checkerboard background and then a solid one) and ends with every word of every macro at zero, so that every format entry reads as invalid. The format tables are tested over their 128 words in the same sweeps. The run bit falls and done rises within 5,200 cycles of the start, and the status register then gives pass or fail, the first failing macro and address and the sticky fail bit of each macro. Memory accesses and table-enable writes wait until the run ends. After the run the host reloads the tables before it enables them again.
+Writing 1 to the BIST control register starts the BIST on all 20 macros at once, with the four partitions in parallel. When several macros fail on the same read, the lowest macro index is recorded as the first failure. The start clears every table enable and the status register. The run takes 5,120 operations on each action bank (March C-, 10 operations a word over 256 words, with a checkerboard background and then a solid one) and ends with every word of every macro at zero, so that every format entry reads as invalid. The format tables are tested over their 128 words in the same sweeps. The run bit falls and done rises within 5,200 cycles of the start, and the status register then gives pass or fail, the first failing macro and address and the sticky fail bit of each macro. Memory accesses and table-enable writes wait until the run ends. After the run the host reloads the tables before it enables them again.
 
 Order of requests that meet
 ---------------------------
@@ -391,8 +391,8 @@ Order of requests that meet
    * - Hit and table-enable write
      - As for a configuration write: a hit between the two points may see either value
    * - Configuration access and BIST
-     - Memory accesses and table-enable writes wait for the end of the run. Register reads never wait
+     - Memory accesses and table-enable writes wait for the end of the run, and the requests behind them wait too. A register read that reaches the head of the queue during the run is executed at once
    * - Hit and BIST start or end
-     - Every hit is answered once. A hit answered by ``op_valid`` carries the data stored before the start
+     - Every hit is answered once. A hit offered before the last flit of the start request is accepted succeeds if it would have before. A hit offered after that and before the start's header leaves may fail, or succeed with the data stored before the start. Every later hit fails until the tables are enabled again
    * - BIST start during a run
      - Ignored, and forwarded as executed
