@@ -342,7 +342,7 @@ Unlisted register bits read as 0 and are ignored on a write. Register accesses t
 Slots
 ~~~~~
 
-A read or write of a format table or an action bank of table t uses one slot of that table's pipeline, so that no memory is read and written at one address in one cycle. The access is ready once its whole request has been received (and, for a write of an action bank, its word has been passed to the partition, which takes two cycles). It then takes the first cycle in which table t has no hit to serve. While the hits go on, it waits at most 64 cycles, and then it takes the slot of the next hit, which fails with ``hit_error``. So each memory access makes at most one hit of its table fail, and makes none where table t has a free cycle within 64 cycles. Memory accesses wait while the BIST runs. Accesses of other tables and register accesses never touch table t's hits.
+A read or write of a format table or an action bank of table t uses one slot of that table's pipeline, so that no memory is read and written at one address in one cycle. The access is ready once its whole request has been received (and, for a write of an action bank, once its word has been passed to the partition over the 64-bit bus). It then takes the first cycle in which table t has no hit to serve. While the hits go on, it waits at most 64 cycles, and then it takes the slot of the next hit, which fails with ``hit_error``. So each memory access makes at most one hit of its table fail, and makes none where table t has a free cycle within 64 cycles. Memory accesses wait while the BIST runs. Accesses of other tables and register accesses never touch table t's hits.
 
 Reset
 -----
