@@ -274,10 +274,18 @@ if {$level eq "adf_table"} {
 
   # flat: the partitions' own cells from their level's report
   set table_report [read [open $::env(TABLE_REPORT)]]
-  if {![regexp {cell_area_um2 ([\d.]+)} $table_report -> table_cells]} {
-    error "$::env(TABLE_REPORT) gives no cell_area_um2"
+  if {![regexp {cell_area_um2 ([\d.]+)} $table_report -> table_cells]
+      || ![regexp {macro_area_um2 ([\d.]+)} $table_report -> table_macros]} {
+    error "$::env(TABLE_REPORT) gives no cell_area_um2 or macro_area_um2"
   }
-  set utilization [expr {100.0 * ($cell_area + 4 * $table_cells + $macro_area) / $core_area}]
+  set own_macros 0.0
+  foreach inst $macros {
+    set master [$inst getMaster]
+    if {[$master getName] ne "adf_table"} {
+      set own_macros [expr {$own_macros + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set utilization [expr {100.0 * ($cell_area + $own_macros + [llength $tables] * ($table_cells + $table_macros)) / $core_area}]
 }
 
 dict set figures utilization_flat_pct $utilization
