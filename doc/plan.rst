@@ -310,7 +310,7 @@ The data flows from north to south. The die is a rectangle of 1.5:1 with the lon
      - Contents
    * - North strip
      - 312 x 14
-     - Hit pins and capture registers, format registers and checks, ``hit_error`` registers, the agent at the west end, the BIST controller in the middle
+     - Hit pins and capture registers, format registers and checks, ``hit_error`` registers, the agent and the BIST controller in the middle
    * - Partitions
      - four of about 68 x 174, 10 apart
      - One table each, in table order from west to east
@@ -320,6 +320,8 @@ The data flows from north to south. The die is a rectangle of 1.5:1 with the lon
    * - South strip
      - 312 x 12
      - Operand register and ``op_data`` pins, each slice below its partition
+
+The agent sits in the middle of the north strip rather than at its west end. Its flit input arrives on the west edge and its flit output leaves on the east edge, and ``cfg_out_ready`` steers the output register in the same cycle, so the middle balances the two routes of about 156 um each.
 
 Every macro is placed R0, R180, MX or MY, so that its gates run parallel to those of the standard cells and its M4 supply pins cross the M5 straps. The format SRAMs (8.36 x 33.6 um) therefore stand upright in the channels, which they fit with about 1.6 um to spare, and the strips keep their height.
 

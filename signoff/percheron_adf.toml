@@ -16,9 +16,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "adf_table"
-lef = "build/adf_table/abstract/adf_table.lef"
+lef = "build/adf_table/views/adf_table.lef"
 gds = "build/adf_table/results/asap7/adf_table/base/6_final.gds"
-lib = { slow = "build/adf_table/abstract/adf_table_slow.lib", typical = "build/adf_table/abstract/adf_table_typical.lib", fast = "build/adf_table/abstract/adf_table_fast.lib" }
+lib = { slow = "build/adf_table/views/adf_table_slow.lib", typical = "build/adf_table/views/adf_table_typical.lib", fast = "build/adf_table/views/adf_table_fast.lib" }
 
 [[mode]]
 name = "func"
