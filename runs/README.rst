@@ -59,12 +59,12 @@ Every run that decided something is listed here, with a short record beside it. 
    * - P1
      - percheron_adf, first floorplan 312 x 208 um
      - detailed placement
-     - 0 (+11.5)
+     - 0 (+48.3)
      - 0
-     - -0.3
+     - -0.4
      -
      -
-     - 1,406 top, 55.1% flat
+     - 1,402 top, 55.1% flat
      - `First top placement <top_place.rst>`_
 
 Hold figures before the clock trees are at SS with ideal clocks and only show that no path is a bare wire; hold is judged at FF after the trees.

@@ -22,7 +22,7 @@ Measured figures name the run (runs/README.rst) and the commit that gave them. T
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, setup at SS | 943 ps, WNS >= 0 | partition +103.9 ps, top +11.5 ps (placed, ideal clocks) | T4 a3271e9, P1 6219713 | open until routed |
+| Clock, setup at SS | 943 ps, WNS >= 0 | partition +103.9 ps, top +48.3 ps (placed, ideal clocks) | T4 a3271e9, P1 6219713 | open until routed |
 | Hold at FF | >= 0 | not run (no clock trees yet) | | open |
 | Hit to operand latency | 8 cycles at most | 7 cycles | bench, 6276733 | met |
 | Lookup rate | 1 per table per cycle | 1.0 | bench workload, 6276733 | met |
