@@ -219,6 +219,45 @@ A slot read goes from the address flop (E2 at the end of cycle s) to the SRAMs (
 
 Each lookup carries the BIST select that steered its own SRAM reads, taken from the partition's registered ``bist_run`` in the cycle in which the address flop drives the SRAMs. The top computes the same select for the hit (its own ``bist_run`` output one cycle earlier), sets the hit's error bit, and raises ``hit_error``, so that ``op_valid`` and ``hit_error`` can never both answer one hit.
 
+Top port budgets
+----------------
+
+The specification gives the external delays, counted from the mean clock arrival at the registers. What remains of the 943 ps cycle after the 30 ps setup uncertainty is the block's own share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Block's share (ps)
+     - Held in the share
+   * - ``hit_*`` inputs
+     - 613
+     - 300
+     - Port buffer, any hold cells, capture register setup (E1)
+   * - ``hit_error``
+     - 613
+     - 300
+     - Clock-to-output of the ``hit_error`` register and the port buffer
+   * - ``op_data``, ``op_valid``
+     - 380
+     - 533
+     - Clock-to-output of the operand register and the route to the south pins
+   * - ``cfg_in_*``, ``cfg_out_ready``
+     - 470
+     - 443
+     - Input buffer registers, and the advance of the flit output register on ``cfg_out_ready``
+   * - ``cfg_out_*``, ``cfg_in_ready``
+     - 470
+     - 443
+     - Clock-to-output of the flit output and ready registers
+   * - ``rst_n``
+     - 470
+     - 443
+     - The top's reset register and the agent's ready register
+
+The tightest share is the advance on ``cfg_out_ready``, which fans out to the 66 bits of the flit output register and its request counters. The hit capture has no logic in front of its registers, so its 300 ps hold only the port buffer and, at FF, the hold cells that the 0 ps minimum input delay calls for.
+
 Partition budgets
 -----------------
 
@@ -295,7 +334,7 @@ Reset
 Test
 ----
 
-Every flop is a scan flop. The clock gates take ``scan_en`` on their test enable. During shift every SRAM's chip enable and write enable are held low by ``scan_en``. The partition has ``TABLE_CHAINS`` chains on its own ``scan_in`` and ``scan_out`` ports, which the top joins to its pins, and the top has ``TOP_CHAINS`` of its own.
+Every flop is a scan flop. The clock gates take ``scan_en`` on their test enable. During shift every SRAM's chip enable and write enable are held low by ``scan_en``. The partition has ``TABLE_CHAINS`` chains on its own ``scan_in`` and ``scan_out`` ports, which the top joins to its pins, and the top has ``TOP_CHAINS`` of its own. The chain counts follow from the flop counts of the first synthesis, with no chain over 250 flops and about 10% to spare: 1,559 flops a partition in 7 chains (at most 223 a chain) and 2,106 in the top in 10 chains (at most 211), so the top has 38 scan inputs and 38 scan outputs.
 
 Floorplan
 ---------
