@@ -89,3 +89,5 @@ include flow/percheron_adf/top.mk
 sram-timing-adf_table: $(TABLE_BUILD)/place.done
 	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/sram_timing.tcl CORNER=BC
 	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/sram_timing.tcl CORNER=WC
+
+include signoff.mk

@@ -1,0 +1,172 @@
+Percheron-ADF sign-off checks
+=============================
+
+Percheron-ADF is signed off by the ``signoff`` command, which is run on the partition ``adf_table`` and then on the top ``percheron_adf``. It judges each level on its own. The checks described here cover what it leaves out: the state of the control outputs after reset, the scan chains as stitched, timing across the partition edge, and the floorplan, power and test targets of the Percheron-ADF implementation plan. Each check is a short script under ``scripts/`` with a make target in ``signoff.mk``, and each exits with a non-zero status on a miss. A check whose inputs are missing fails and names the missing file.
+
+Running
+-------
+
+``make signoff`` builds both levels through the targets ``table`` and ``top``, runs ``signoff run`` on the partition and then on the top, and then runs every check below. All of them run even when an earlier one fails, and the target fails if any of them failed. Every tool is limited to ``NUM_CORES`` threads (4 by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Inputs
+   * - ``xcheck``
+     - Four-state reset check on the RTL
+     - ``rtl/``, ``tb/models/``
+   * - ``xcheck-netlist``
+     - The same check on the final netlists
+     - ``layout/final.v`` of both sign-off runs
+   * - ``scan-chains``
+     - Scan chain trace and shift simulation
+     - ``6_final.v`` of both flow results
+   * - ``flat-timing``
+     - Flat timing of both levels
+     - ``layout/final.v`` and ``parasitics/*.spef`` of both sign-off runs
+   * - ``signoff-targets``
+     - Floorplan, power and test targets
+     - Sign-off reports, placed databases, scan report
+   * - ``signoff-faults``
+     - Every check on its bad input
+     - ``tests/cases/``
+
+The sign-off runs are read from ``build/signoff/adf_table`` and ``build/signoff/percheron_adf``. Other runs can be named with ``TABLE_RUN`` and ``TOP_RUN``, and other scan-inserted netlists with ``TABLE_SCAN_NETLIST`` and ``TOP_SCAN_NETLIST``.
+
+Four-state reset check
+----------------------
+
+``scripts/xcheck.sh`` simulates ``tests/xcheck_tb.sv`` around ``percheron_adf`` in Icarus Verilog (``-g2012``), built from the RTL with the SRAM and clock gate models of ``tb/models/``, or with ``--netlist TOP.v TABLE.v`` from the two netlists with the kit's cell models. Every SLVT and LVT cell is simulated by its RVT model, which has the same function.
+
+The testbench holds ``rst_n`` low for 9 cycles, the minimum reset of the Percheron-ADF interface manual (section Reset), with every other input at 0. It then drives random hits on all four tables, random flits with random ``cfg_out_ready`` for 4,000 cycles, and samples the control outputs at every falling clock edge. A write of the table-enable register is turned into a write of the status register, because an enabled table would read format entries that were never written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Judged
+   * - ``hit_error``, ``op_valid``, ``cfg_in_ready``, ``cfg_out_valid``
+     - In every cycle after reset
+   * - ``cfg_out_head``
+     - From the first cycle with ``cfg_out_valid`` high
+
+``cfg_out_head`` holds its value and is undefined after power-up until the first flit leaves (interface manual, section Reset), so it is judged only from then on. The run must also send at least one flit out, or the check fails. An X or Z on a judged output is printed with its cycle (``cycle 1: cfg_out_valid is unknown``), and the run ends with ``XCHECK PASS`` or ``XCHECK FAIL``.
+
+Scan chains
+-----------
+
+``scripts/scan_chains.py`` reads the partition netlist alone, or with ``--top`` the top netlist with the partition netlist as the module of its four instances. Each chain is traced back in the netlist from its ``scan_out`` port, through buffers, inverters and the SI to QN arc of each ``SDFH`` flop, to the ``scan_in`` port it starts from. At the top, partition chains are followed into the partition module and out again. The trace fails when a chain meets any other cell, an undriven net or a loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+   * - Chain k runs from ``scan_in[k]`` to ``scan_out[k]``
+     - Every chain
+   * - Flops a chain
+     - 250 at most
+   * - Levels a chain
+     - One. Chains 0 to 9 hold top flops, chains 10+7t to 16+7t flops of ``u_table``\ t
+   * - Flops on no chain
+     - None
+
+When the trace passes, the netlists are simulated in Icarus Verilog with the kit's cell models and the SRAM models, with ``scan_en`` at 1, every other input at 0 and ``clk`` at 10 ns. A random bit enters every ``scan_in`` at each falling edge, and ``scan_out[k]`` must repeat the bit of ``scan_in[k]`` exactly L cycles later, L being the traced length, complemented when the chain holds an odd number of inversions. The run lasts 64 cycles beyond the longest chain. A random stream fails at a length that is one off in either direction.
+
+The script prints one row per chain (level, flops, inversion, shift result) and ends with ``SCAN PASS`` or ``SCAN FAIL``. ``--report`` writes ``scan_chains`` and ``scan_chain_length`` (the longest chain) once every chain is traced.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times both levels in one OpenSTA session for each mode and corner. It reads the final netlists of the two sign-off runs and links ``percheron_adf`` with ``adf_table`` as a module, reads the top's SPEF and the partition's SPEF once for each instance (``read_spef -path u_table0`` to ``u_table3``), and sources ``flow/sdc/percheron_adf.sdc`` with ``SIGNOFF_MODE`` set. Clocks are propagated and the analysis is on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries
+     - Parasitics
+   * - ``SS``
+     - Kit cells at SS (RVT, LVT, SLVT), SRAM views
+     - ``parasitics/SS.spef``
+   * - ``FF``
+     - Kit cells at FF (RVT, LVT, SLVT), SRAM views
+     - ``parasitics/FF.spef``
+
+The modes are ``func``, ``bist`` and ``shift``. The action SRAMs are derated by 10% early and late in the session, as the partition SDC does, since the top SDC does not name them.
+
+A SPEF of a flat layout whose names hold a slash is written with the divider ``|``. Such a file is read from a copy with the divider ``/`` and every slash escaped, because ``read_spef -path`` misses the names of the original.
+
+Each session fails when a file is missing, when any driver has no parasitics, when no setup or hold path is timed, or when the worst setup or hold slack is negative. The make target prints the worst setup and hold slack of each mode and corner in ps.
+
+Targets
+-------
+
+``scripts/signoff_targets.py`` compares each target with its limit and prints a table of value, limit and result. A missing report or figure fails its row. The floorplan figures come from ``scripts/check_targets.tcl``, which the target ``floorplan-targets`` runs on the placed databases of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Source
+   * - Flat utilization
+     - 56% (the 53% of the outline plus 3 points, as in ``check_targets.tcl``)
+     - ``utilization_flat_pct`` of the top's placement report
+   * - Channel widths (three)
+     - 10 um each
+     - ``channel_1_um`` to ``channel_3_um`` of the same report
+   * - Faults of ``check_targets.tcl``
+     - 0 at each level
+     - ``faults`` of each level's report
+   * - Pin sides and pin layers
+     - Pass at each level
+     - Pin lines of each level's log
+   * - Routing layers
+     - Pass at each level (M6 in the partition, M7 in the top)
+     - Routing layer lines of each level's log
+   * - SLVT share
+     - 25% of all cells
+     - Kit cells of both final netlists, each partition counted four times
+   * - Static drop on each rail
+     - 2.5% of the supply, partition and top added
+     - Items ``drop/NET`` of the ``ir`` check in both ``report.json``
+   * - Hit to operand latency
+     - 8 cycles
+     - ``bench_max_hit_latency_cycles`` of the top's ``report.json``
+   * - BIST run
+     - 12,000 cycles
+     - ``bench_max_bist_cycles`` of the top's ``report.json``
+   * - Longest scan chain
+     - 250 flops
+     - ``scan_chain_length`` of the scan report
+
+The figure ``ir_drop_pct`` gives only the worst rail of a level, so the drop of each rail is read from the items of the ``ir`` check. A run whose report lacks ``ir_drop_pct`` fails the drop rows.
+
+Bad inputs
+----------
+
+``make signoff-faults`` runs every check on a bad input and passes only if each check fails with the message below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Expected message
+   * - ``xcheck-fault``
+     - ``tests/cases/lost_reset.patch`` removes the reset of ``cfg_out_valid`` from a copy of the RTL
+     - ``cfg_out_valid is unknown``
+   * - ``scan-chains-fault``
+     - ``tests/cases/cross_links.py`` swaps the scan inputs of the middle flops of partition chains 0 and 1
+     - ``scan_out[0] is fed from scan_in[1]``
+   * - ``flat-timing-fault``
+     - ``tests/cases/slow_cells.sdc`` adds a late cell derate of 1.5 to the top SDC (func, SS)
+     - ``FLAT FAIL func SS: negative slack``
+   * - ``signoff-targets-fault``
+     - ``tests/cases/all_slvt.py`` turns every cell of the partition's final netlist into SLVT
+     - ``SLVT share of the cells`` with ``FAIL``
+
+The bad inputs of the scan, timing and target checks are made from the real results, so those targets need the builds and sign-off runs too.

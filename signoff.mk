@@ -1,0 +1,97 @@
+# whole sign-off of both levels, and the project's own checks beside it
+
+TABLE_RUN = build/signoff/adf_table
+TOP_RUN = build/signoff/percheron_adf
+TABLE_SCAN_NETLIST = $(TABLE_RESULTS)/6_final.v
+TOP_SCAN_NETLIST = $(TOP_RESULTS)/6_final.v
+TOP_PLACED = $(TOP_RESULTS)/3_place.odb
+SIGNOFF_CHECKS = build/signoff_checks
+SCAN_REPORT = build/scan/report.txt
+FAULTS = build/faults
+FLAT_STA = sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
+
+.PHONY: signoff xcheck xcheck-netlist scan-chains flat-timing floorplan-targets signoff-targets
+.PHONY: signoff-faults xcheck-fault scan-chains-fault flat-timing-fault signoff-targets-fault
+
+# every check runs even when one before it fails, so that one pass shows them all
+signoff: table top
+	status=0; \
+	$(SIGNOFF) run -j $(NUM_CORES) signoff/adf_table.toml || status=1; \
+	$(SIGNOFF) run -j $(NUM_CORES) signoff/percheron_adf.toml || status=1; \
+	for check in xcheck xcheck-netlist scan-chains flat-timing signoff-targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# four-state reset check
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-netlist:
+	scripts/xcheck.sh --netlist $(TOP_RUN)/layout/final.v $(TABLE_RUN)/layout/final.v
+
+# scan chains of both levels, traced and shifted flat
+scan-chains:
+	@mkdir -p $(dir $(SCAN_REPORT))
+	python3 scripts/scan_chains.py $(TABLE_SCAN_NETLIST) --top $(TOP_SCAN_NETLIST) \
+	  --out build/scan --report $(SCAN_REPORT)
+
+# flat timing, one mode and corner a session
+flat-timing:
+	@mkdir -p build/flat_timing
+	@rm -f build/flat_timing/slack.txt
+	status=0; \
+	for corner in SS FF; do \
+	  for mode in func bist shift; do \
+	    SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner TABLE_OUT=$(TABLE_RUN) TOP_OUT=$(TOP_RUN) \
+	      REPORT=build/flat_timing/slack.txt $(FLAT_STA) > build/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h '^FLAT' build/flat_timing/$${mode}_$$corner.log || { echo "FLAT FAIL $$mode $$corner: sta stopped"; status=1; }; \
+	  done; \
+	done; \
+	printf '%-6s %-6s %9s %9s\n' mode corner setup hold; \
+	cat build/flat_timing/slack.txt 2>/dev/null; \
+	exit $$status
+
+# targets that the sign-off does not measure
+floorplan-targets:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	rm -f $(SIGNOFF_CHECKS)/*_targets.txt
+	-LEVEL=adf_table ODB=$(TABLE_PLACED) REPORT=$(SIGNOFF_CHECKS)/adf_table_targets.txt \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_targets.tcl > $(SIGNOFF_CHECKS)/adf_table_targets.log 2>&1
+	-LEVEL=percheron_adf ODB=$(TOP_PLACED) TABLE_REPORT=$(SIGNOFF_CHECKS)/adf_table_targets.txt \
+	  REPORT=$(SIGNOFF_CHECKS)/percheron_adf_targets.txt \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_targets.tcl > $(SIGNOFF_CHECKS)/percheron_adf_targets.log 2>&1
+
+signoff-targets: floorplan-targets
+	python3 scripts/signoff_targets.py --table-run $(TABLE_RUN) --top-run $(TOP_RUN) \
+	  --checks $(SIGNOFF_CHECKS) --scan $(SCAN_REPORT)
+
+# each check must reject its bad input with the expected message
+signoff-faults: xcheck-fault scan-chains-fault flat-timing-fault signoff-targets-fault
+
+xcheck-fault:
+	rm -rf $(FAULTS)/lost_reset
+	mkdir -p $(FAULTS)/lost_reset
+	cp -r rtl $(FAULTS)/lost_reset/
+	patch -s -p1 -d $(FAULTS)/lost_reset < tests/cases/lost_reset.patch
+	! scripts/xcheck.sh --rtl $(FAULTS)/lost_reset/rtl --out $(FAULTS)/lost_reset/run > $(FAULTS)/lost_reset.log 2>&1
+	grep -q "cfg_out_valid is unknown" $(FAULTS)/lost_reset.log
+
+scan-chains-fault:
+	@mkdir -p $(FAULTS)
+	python3 tests/cases/cross_links.py $(TABLE_SCAN_NETLIST) $(FAULTS)/crossed_links.v
+	! python3 scripts/scan_chains.py $(FAULTS)/crossed_links.v --out $(FAULTS)/crossed_links > $(FAULTS)/crossed_links.log 2>&1
+	grep -q "scan_out\[0\] is fed from scan_in\[1\]" $(FAULTS)/crossed_links.log
+
+flat-timing-fault:
+	@mkdir -p $(FAULTS)
+	rm -f $(FAULTS)/slow_cells.txt
+	! SIGNOFF_MODE=func SIGNOFF_CORNER=SS SDC=tests/cases/slow_cells.sdc TABLE_OUT=$(TABLE_RUN) TOP_OUT=$(TOP_RUN) \
+	  REPORT=$(FAULTS)/slow_cells.txt $(FLAT_STA) > $(FAULTS)/slow_cells.log 2>&1
+	grep -q "FLAT FAIL func SS: negative slack" $(FAULTS)/slow_cells.log
+
+signoff-targets-fault: floorplan-targets
+	python3 tests/cases/all_slvt.py $(TABLE_RUN) $(FAULTS)/all_slvt
+	! python3 scripts/signoff_targets.py --table-run $(FAULTS)/all_slvt --top-run $(TOP_RUN) \
+	  --checks $(SIGNOFF_CHECKS) --scan $(SCAN_REPORT) > $(FAULTS)/all_slvt.log 2>&1
+	grep -q "^SLVT share of the cells .* FAIL$$" $(FAULTS)/all_slvt.log
