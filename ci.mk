@@ -7,7 +7,7 @@ TOP_RESULTS = build/percheron_adf/results/asap7/percheron_adf/base
 
 .PHONY: ci ci-model ci-lock ci-bench ci-table ci-top ci-targets ci-targets-fault
 
-ci: ci-model ci-lock ci-bench ci-table ci-top ci-targets ci-targets-fault
+ci: ci-model ci-lock ci-bench xcheck xcheck-fault ci-table ci-top ci-targets ci-targets-fault
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
