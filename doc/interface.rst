@@ -366,7 +366,9 @@ Reset clears the valid and error pipelines, the configuration agent and its buff
      - Low from cycle F+2. A flit may still leave in cycles F and F+1
    * - ``cfg_out_ready``
      - Ignored from cycle F+1 to R
-   * - ``op_data``, ``cfg_out_data``, ``cfg_out_head``
+   * - ``cfg_out_head``
+     - Low from cycle F+2 until the first flit after reset
+   * - ``op_data``, ``cfg_out_data``
      - Hold their values from cycle F+2 until the next transfer, undefined after power-up until the first one
 
 A flit accepted in cycle F is lost, together with the rest of its request. After reset the stage drops flits until it receives a header. A hit accepted within the 8 cycles before cycle F is answered at most once. Since the tables are disabled after reset, hits fail until the host enables them.

@@ -363,8 +363,15 @@ module adf_config_agent import adf_pkg::*; (
     end
 
     if (out_load) begin
-      cfg_out_head <= send_index == 2'd0;
       cfg_out_data <= send_flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cfg_out_head <= 1'b0;
+    end else if (out_load) begin
+      cfg_out_head <= send_index == 2'd0;
     end
   end
 

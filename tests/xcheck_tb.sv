@@ -104,13 +104,9 @@ module xcheck_tb;
       judge("op_valid", op_valid);
       judge("cfg_in_ready", cfg_in_ready);
       judge("cfg_out_valid", cfg_out_valid);
-
-      // cfg_out_head holds an undefined value from power-up until the first flit leaves
+      judge("cfg_out_head", cfg_out_head);
       if (cfg_out_valid === 1'b1) begin
         head_known = 1'b1;
-      end
-      if (head_known) begin
-        judge("cfg_out_head", cfg_out_head);
       end
 
       hit_valid = $urandom;
@@ -124,7 +120,7 @@ module xcheck_tb;
     end
 
     if (!head_known) begin
-      $display("no flit left on cfg_out, so cfg_out_head was never judged");
+      $display("no flit left on cfg_out, so cfg_out_head was never seen in use");
       faults++;
     end
     if (faults == 0) begin
