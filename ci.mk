@@ -37,3 +37,8 @@ ci-targets-fault: place-adf_table
 	! LEVEL=adf_table ODB=$(CHECKS)/turned_bank.odb REPORT=$(CHECKS)/turned_bank_targets.txt \
 	  openroad -exit -no_init scripts/check_targets.tcl > $(CHECKS)/turned_bank.log 2>&1
 	grep -q "u_bank0/u_macro is placed R90" $(CHECKS)/turned_bank.log
+
+# hit capture and hit_error paths of the placed top, setup at the slow corner and hold at the fast one
+.PHONY: hit-timing-percheron_adf
+hit-timing-percheron_adf:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hit_timing.tcl

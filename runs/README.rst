@@ -67,4 +67,6 @@ Every run that decided something is listed here, with a short record beside it. 
      - 1,402 top, 55.1% flat
      - `First top placement <top_place.rst>`_
 
+The record `Hit capture and SRAM input timing <capture_and_sram.rst>`_ covers review findings R10 and R11 on runs T4 and P1.
+
 Hold figures before the clock trees are at SS with ideal clocks and only show that no path is a bare wire; hold is judged at FF after the trees.
