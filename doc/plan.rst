@@ -60,7 +60,7 @@ Units
 Sizes
 -----
 
-The first synthesis of the partition at the slow corner, with six extractors, gave 19,828 cells, of which each extractor took about 1,340. The plan's estimate of 24,000 cells a partition is therefore met most nearly by eight extractors, which use every descriptor of the format entry. The synthesis with eight gave the figures below (hierarchical synthesis, RVT first, before scan and clock trees).
+The first synthesis of the partition at the slow corner, with six extractors, gave 19,828 cells, of which each extractor took about 1,340. The plan's estimate of 24,000 cells a partition is therefore met most nearly by eight extractors, which use every descriptor of the format entry. The synthesis with eight (hierarchical, mapped to RVT, before scan and clock trees, commit a3271e9) gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -71,16 +71,16 @@ The first synthesis of the partition at the slow corner, with six extractors, ga
      - Area (um2)
    * - ``adf_extractor``
      - 8
-     - 10,418
-     - 1,060.0
+     - 11,040
+     - 1,077.6
    * - ``adf_rotator``
      - 1
-     - 6,376
-     - 656.8
+     - 6,381
+     - 636.3
    * - ``adf_table`` (own logic and registers)
      - 1
-     - 3,658
-     - 506.0
+     - 3,369
+     - 468.5
    * - ``adf_bank_collar``
      - 4
      - 2,372
@@ -91,10 +91,10 @@ The first synthesis of the partition at the slow corner, with six extractors, ga
      - 2.9
    * - Partition, without the banks
      -
-     - 22,835
-     - 2,534.2
+     - 23,173
+     - 2,493.8
 
-The planned size of a partition is corrected to about 23,000 cells, and 24,000 once placed with its buffers and taps.
+The planned size of a partition is corrected to about 23,200 cells, and 24,000 once placed with its buffers and taps (23,962 instances in run T4). The top's own logic synthesizes to 7,655 cells and about 1,070 um2 (the Percheron-ADF top-level layout notes, section Outline, give the area), so all levels together hold about 100,300 cells before scan, clock trees and hold repair, against the 110,000 that the requirements estimate as placed.
 
 Pipeline
 --------
