@@ -1,7 +1,7 @@
 Percheron-ADF design review
 ===========================
 
-The plan was reviewed against the requirements by working concrete cases through it. Each finding below gives the case that failed, its severity, the fix that the plan now carries (or the reason for none), and the test or run that covers it. Findings R1 to R14 come from the first review of the plan, and P1 to P4 from a second one. The status of each cover is kept in the README's results table.
+The plan was reviewed against the specification by working concrete cases through it. Each finding below gives the case that failed, its severity, the fix that the plan now carries (or the reason for none), and the test or run that covers it. Findings R1 to R14 come from the first review of the plan, and P1 to P4 from a second one.
 
 .. list-table::
    :header-rows: 1

@@ -94,7 +94,7 @@ The first synthesis of the partition at the slow corner, with six extractors, ga
      - 23,173
      - 2,493.8
 
-The planned size of a partition is corrected to about 23,200 cells, and 24,000 once placed with its buffers and taps (23,962 instances in run T4). The top's own logic synthesizes to 7,655 cells and about 1,070 um2 (the Percheron-ADF top-level layout notes, section Outline, give the area), so all levels together hold about 100,300 cells before scan, clock trees and hold repair, against the 110,000 that the requirements estimate as placed.
+The planned size of a partition is corrected to about 23,200 cells, and 24,000 once placed with its buffers and taps (23,962 instances in run T4). The top's own logic synthesizes to 7,655 cells and about 1,070 um2 (the Percheron-ADF top-level layout notes, section Outline, give the area), so all levels together hold about 100,300 cells before scan, clock trees and hold repair, against the 110,000 that the specification estimates as placed.
 
 Pipeline
 --------
