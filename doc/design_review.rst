@@ -101,4 +101,4 @@ The plan was reviewed against the specification by working concrete cases throug
      - Neither scan nor BIST reaches the functional inputs of the SRAM input muxes, so a stuck functional address bit ships.
      - medium
      - The test description adds at-speed functional patterns: every macro written and read back by configuration flits with both data values and walking address bits, then hits that toggle every action ID and line bit.
-     - Test description, and the bench run that drives those patterns (not yet written)
+     - Test description, and the bench run ``test=patterns``, which drives those patterns

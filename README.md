@@ -36,7 +36,7 @@ Measured figures name the run (runs/README.rst) and the commit that gave them. T
 | Bench coverage | 90% lines and branches | partition 100% and 100%, top 100% and 99.5% | sign-off coverage, 6276733 | met |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 15 of 20, top 29 of 30 and 20 of 20 | sign-off mutants, 6276733 | met |
 
-Open items with their figures stand in signoff/pending.
+Open items with their figures stand in signoff/pending. A whole `signoff run` of either level cannot pass yet, since the committed flow ends at placement: the layout, timing and deck checks are listed there for that reason.
 
 ## Building and testing
 
