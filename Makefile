@@ -24,12 +24,20 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth-adf_table floorplan-adf_table place-adf_table abstract-adf_table FORCE
+.PHONY: table synth-adf_table floorplan-adf_table place-adf_table abstract-adf_table \
+  cts-adf_table grt-adf_table route-adf_table final-adf_table views-adf_table FORCE
+
+table: views-adf_table
 
 synth-adf_table: $(TABLE_BUILD)/synth.done
 floorplan-adf_table: $(TABLE_BUILD)/floorplan.done
 place-adf_table: $(TABLE_BUILD)/place.done
 abstract-adf_table: $(TABLE_BUILD)/abstract.done
+cts-adf_table: $(TABLE_BUILD)/cts.done
+grt-adf_table: $(TABLE_BUILD)/grt.done
+route-adf_table: $(TABLE_BUILD)/route.done
+final-adf_table: $(TABLE_BUILD)/final.done
+views-adf_table: $(TABLE_BUILD)/views.done
 
 # synthesis
 $(TABLE_BUILD)/synth.hash: FORCE
@@ -44,8 +52,8 @@ $(TABLE_BUILD)/synth.done: $(TABLE_BUILD)/synth.hash
 # floorplan, macros, pins and power grid
 $(TABLE_BUILD)/floorplan.hash: $(TABLE_BUILD)/synth.done FORCE
 	$(call hash_inputs,$(TABLE_RESULTS)/1_2_yosys.v $(TABLE_RESULTS)/1_synth.sdc \
-	  $(TABLE_FLOW)/config.mk $(addprefix $(TABLE_FLOW)/,outline.tcl floorplan.tcl pdn.tcl pdn_check.tcl) \
-	  $(FLOW_LIBRARY),$(TABLE_DONT_USE))
+	  $(TABLE_FLOW)/config.mk $(addprefix $(TABLE_FLOW)/,scan_flops.tcl outline.tcl floorplan.tcl \
+	  pdn.tcl pdn_check.tcl) $(FLOW_LIBRARY),$(TABLE_DONT_USE))
 
 # floorplan.tcl places the SRAMs, and the stock macro placer stops with MPL-0065 when every
 # macro is fixed, so its step is replaced by a copy
@@ -56,18 +64,19 @@ $(TABLE_BUILD)/floorplan.done: $(TABLE_BUILD)/floorplan.hash
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	touch $@
 
-# global placement and its report
+# placement, scan stitching after global placement, and the report of the global placement
 $(TABLE_BUILD)/place.hash: $(TABLE_BUILD)/floorplan.done FORCE
 	$(call hash_inputs,$(TABLE_RESULTS)/2_floorplan.odb $(TABLE_RESULTS)/2_floorplan.sdc \
-	  $(TABLE_FLOW)/config.mk $(TABLE_FLOW)/place_check.tcl $(TABLE_FLOW)/report.tcl \
-	  $(FLOW_LIBRARY) flow/sdc/adf_table.sdc,$(TABLE_DONT_USE))
+	  $(TABLE_FLOW)/config.mk $(addprefix $(TABLE_FLOW)/,scan_chains.tcl place_check.tcl report.tcl \
+	  parasitics.tcl) $(FLOW_LIBRARY) flow/sdc/adf_table.sdc,$(TABLE_DONT_USE))
 
 $(TABLE_BUILD)/place.done: $(TABLE_BUILD)/place.hash
-	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop \
+	  do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/report.tcl RUN_LOG_NAME_STEM=3_report
 	touch $@
 
-# abstract views, one corner a session
+# early views of the placed partition, one corner a session, for the top to start with
 $(TABLE_BUILD)/abstract.hash: $(TABLE_BUILD)/place.done FORCE
 	$(call hash_inputs,$(TABLE_RESULTS)/3_3_place_gp.odb flow/sdc/adf_table.sdc \
 	  $(TABLE_FLOW)/abstract.tcl $(TABLE_FLOW)/config.mk,)
@@ -75,7 +84,62 @@ $(TABLE_BUILD)/abstract.hash: $(TABLE_BUILD)/place.done FORCE
 $(TABLE_BUILD)/abstract.done: $(TABLE_BUILD)/abstract.hash
 	for corner in slow typical fast; do \
 	  $(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/abstract.tcl ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_STAGE=3_3_place_gp ABSTRACT_DIR=$(CURDIR)/$(TABLE_BUILD)/views \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	touch $@
+
+# clock tree, SRAM taps and timing repair against the budgets that follow the tree
+$(TABLE_BUILD)/cts.hash: $(TABLE_BUILD)/place.done FORCE
+	$(call hash_inputs,$(TABLE_RESULTS)/3_place.odb $(TABLE_RESULTS)/3_place.sdc \
+	  $(TABLE_FLOW)/config.mk $(addprefix $(TABLE_FLOW)/,clock_prepare.tcl clock.tcl \
+	  stage_report.tcl parasitics.tcl) $(FLOW_LIBRARY) flow/sdc/adf_table.sdc,$(TABLE_DONT_USE))
+
+$(TABLE_BUILD)/cts.done: $(TABLE_BUILD)/cts.hash
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-4_1_cts do-4_cts
+	touch $@
+
+# global route, which fails on any overflow left after its congestion passes
+$(TABLE_BUILD)/grt.hash: $(TABLE_BUILD)/cts.done FORCE
+	$(call hash_inputs,$(TABLE_RESULTS)/4_cts.odb $(TABLE_RESULTS)/4_cts.sdc \
+	  $(TABLE_FLOW)/config.mk $(addprefix $(TABLE_FLOW)/,grt_report.tcl stage_report.tcl \
+	  parasitics.tcl) $(FLOW_LIBRARY),$(TABLE_DONT_USE))
+
+$(TABLE_BUILD)/grt.done: $(TABLE_BUILD)/grt.hash
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-5_1_grt
+	touch $@
+
+# detailed route on M1 to M6 and filler cells
+$(TABLE_BUILD)/route.hash: $(TABLE_BUILD)/grt.done FORCE
+	$(call hash_inputs,$(TABLE_RESULTS)/5_1_grt.odb $(TABLE_RESULTS)/5_1_grt.sdc \
+	  $(TABLE_FLOW)/config.mk,$(TABLE_DONT_USE))
+
+$(TABLE_BUILD)/route.done: $(TABLE_BUILD)/route.hash
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database, extraction, GDS and the routed timing report at SS and FF
+$(TABLE_BUILD)/final.hash: $(TABLE_BUILD)/route.done FORCE
+	$(call hash_inputs,$(TABLE_RESULTS)/5_route.odb $(TABLE_RESULTS)/5_route.sdc \
+	  $(TABLE_FLOW)/config.mk $(TABLE_FLOW)/route_report.tcl $(TABLE_FLOW)/stage_report.tcl \
+	  $(FLOW_LIBRARY) flow/sdc/adf_table.sdc,$(TABLE_DONT_USE))
+
+$(TABLE_BUILD)/final.done: $(TABLE_BUILD)/final.hash
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' do-gds
+	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/route_report.tcl RUN_LOG_NAME_STEM=6_route_report
+	touch $@
+
+# hand-off views of the routed partition, one corner a session
+$(TABLE_BUILD)/views.hash: $(TABLE_BUILD)/final.done FORCE
+	$(call hash_inputs,$(TABLE_RESULTS)/6_final.odb $(TABLE_RESULTS)/6_final.spef \
+	  flow/sdc/adf_table.sdc $(TABLE_FLOW)/abstract.tcl $(TABLE_FLOW)/config.mk,)
+
+$(TABLE_BUILD)/views.done: $(TABLE_BUILD)/views.hash
+	for corner in slow typical fast; do \
+	  $(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/abstract.tcl ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(CURDIR)/$(TABLE_BUILD)/abstract \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	touch $@
 
@@ -87,7 +151,7 @@ include flow/percheron_adf/top.mk
 # SRAM input hold and setup and the read data cycle at the placed partition, one corner a session
 .PHONY: sram-timing-adf_table
 sram-timing-adf_table: $(TABLE_BUILD)/place.done
-	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/sram_timing.tcl CORNER=BC
-	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/sram_timing.tcl CORNER=WC
+	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/sram_timing.tcl CORNER=BC CORNERS=
+	$(TABLE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/sram_timing.tcl CORNER=WC CORNERS=
 
 include signoff.mk

@@ -1,25 +1,34 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set corner $::env(ABSTRACT_CORNER)
+set stage $::env(ABSTRACT_STAGE)
 set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-set views [file normalize $::env(WORK_HOME)]/views
+set views [file normalize $::env(ABSTRACT_DIR)]
 file mkdir $views
 
 source $::env(PLATFORM_TCL)
 foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # no port drivers, because write_timing_model folds the clock driver into every arc and that
 # hides hold misses at the top. The block's derates stay in the views: the top derates their
 # delay arcs again but not their setup and hold values, so they count twice at worst.
 set ::env(SDC_WITHOUT_DRIVERS) 1
 set ::env(SIGNOFF_MODE) func
-read_sdc $::env(SDC_FILE)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# the routed block is timed on its propagated tree and extracted wires, the placed one on
+# ideal clocks and placement estimates
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name adf_table_$corner -cell_name adf_table $views/adf_table_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/adf_table.lef

@@ -26,8 +26,27 @@ export ADDER_MAP_FILE =
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# timing
+# The stock flow repairs one corner, so every stage from the floorplan on times SS and FF.
+# The SRAM has a typical view only, which both corners read with the SDC's wider derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing took 13 ps of setup slack and pushed some 60 extractor inputs past the 320 ps slew
+# limit that global routing had met, so repair works to these margins (ps and percent).
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# The flow reads the SDC with scan_en free, since repair_design skips the enable's
+# 1,578-load net while it is constant and the flow would then ship it unbuffered.
+export SIGNOFF_MODE = flow
+
 # floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# scan_flops.tcl swaps in the scan flops before outline.tcl sizes the channel from the area
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACE_HALO = 2 2
@@ -42,10 +61,14 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 # clock tree
 # SDC_FILE is erased before the CTS step, so clock.tcl gets the path under its own name
 export ADF_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl

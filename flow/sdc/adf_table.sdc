@@ -4,8 +4,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func bist shift}} {
-  error "SIGNOFF_MODE is $mode, not func, bist or shift"
+if {$mode ni {func bist shift flow}} {
+  error "SIGNOFF_MODE is $mode, not func, bist, shift or flow"
 }
 set shift [expr {$mode eq "shift"}]
 
@@ -36,9 +36,14 @@ if {![llength $sram_cells]} {
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# scan_en is low in functional and BIST operation and high throughout shift. Holding it
-# keeps the shift paths out of the full-rate modes and the capture paths out of shift.
-set_case_analysis $shift [ports_matching input scan_en]
+# scan enable
+# The flow mode leaves scan_en free, so that repair buffers its net and repairs hold on the
+# capture and the shift paths alike.
+if {$mode ne "flow"} {
+  # scan_en is low in functional and BIST operation and high throughout shift. Holding it
+  # keeps the shift paths out of the full-rate modes and the capture paths out of shift.
+  set_case_analysis $shift [ports_matching input scan_en]
+}
 
 # drivers and loads
 # the abstract views are written with SDC_WITHOUT_DRIVERS set, since write_timing_model
@@ -51,7 +56,8 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_max [expr {$shift ? 5000 : 600}]
-set input_min [expr {$shift ? 0 : 20}]
+# the flow mode takes the least of every mode's budgets, so it repairs shift hold as well
+set input_min [expr {$shift || $mode eq "flow" ? 0 : 20}]
 set output_max [expr {$shift ? 5000 : 600}]
 set output_min 0
 
@@ -84,6 +90,12 @@ set_input_delay {*}$outside -max $input_max [ports_matching input scan_*]
 set_input_delay {*}$outside -min $input_min [ports_matching input scan_*]
 set_output_delay {*}$outside -max $output_max [ports_matching output scan_*]
 set_output_delay {*}$outside -min $output_min [ports_matching output scan_*]
+if {$mode eq "flow"} {
+  # Every sign-off mode holds scan_en, so its only setup paths are the flow mode's own. They
+  # end at clock gates that take their clock well before the registers, and repair would
+  # chase them to no purpose.
+  set_false_path -setup -from [ports_matching input scan_en]
+}
 
 # slice
 set_output_delay {*}$outside -max $output_max [ports_matching output slice_*]
