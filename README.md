@@ -4,7 +4,7 @@ Percheron-ADF is the action data fetch block of one match-action stage of a swit
 
 ![Top level after placement, run P1](runs/top_place.png)
 
-The design is **not signed off**. Both levels are placed at 943 ps with timing met at SS before clock trees; clock trees, routing, GDS and the full sign-off runs are the next stage.
+The design is **not signed off**. Both levels are placed at 943 ps with timing met at SS before clock trees. The partition's flow now continues through scan stitching, clock tree, routing and views (`make table`), but no routed database from the committed flow has been signed off yet, and the top's back end is still to come. Until then a whole `signoff run` of either level fails on its layout, timing and deck checks, which signoff/pending lists.
 
 ## Documents
 
@@ -36,7 +36,7 @@ Measured figures name the run (runs/README.rst) and the commit that gave them. T
 | Bench coverage | 90% lines and branches | partition 100% and 100%, top 100% and 99.5% | sign-off coverage, 6276733 | met |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 15 of 20, top 29 of 30 and 20 of 20 | sign-off mutants, 6276733 | met |
 
-Open items with their figures stand in signoff/pending. A whole `signoff run` of either level cannot pass yet, since the committed flow ends at placement: the layout, timing and deck checks are listed there for that reason.
+Open items with their figures stand in signoff/pending.
 
 ## Building and testing
 
@@ -46,7 +46,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through global placement with `signoff run --early` on its database, the top's synthesis with `signoff run --early` on its netlist, and scripts/check_targets.tcl on the placed partition (and on a copy with one bank turned R90, which it must reject).
 
-Other targets: `make synth-adf_table`, `floorplan-adf_table`, `place-adf_table`, `abstract-adf_table`, `sram-timing-adf_table`, and the top's `synth-percheron_adf`, `floorplan-percheron_adf`, `place-percheron_adf`. Each stage is redone only when the content of its inputs changes. Builds go to build/, which may be a link to a cache folder.
+Other targets: `make synth-adf_table`, `floorplan-adf_table`, `place-adf_table`, `abstract-adf_table`, `sram-timing-adf_table`, `cts-adf_table`, `grt-adf_table`, `route-adf_table`, `final-adf_table`, `table`, `hit-timing-percheron_adf`, `signoff` (both whole sign-off runs and the project's own checks, described in doc/signoff.rst), and the top's `synth-percheron_adf`, `floorplan-percheron_adf`, `place-percheron_adf`. Each stage is redone only when the content of its inputs changes. Builds go to build/, which may be a link to a cache folder.
 
 ## Tools
 
