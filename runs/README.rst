@@ -66,6 +66,16 @@ Every run that decided something is listed here, with a short record beside it. 
      -
      - 1,402 top, 55.1% flat
      - `First top placement <top_place.rst>`_
+   * - R1
+     - adf_table, routed
+     - sign-off
+     - 0 (+7.8)
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0
+     - 2,720 (23,649 cells)
+     - `Routed partition <table_route.rst>`_
 
 The record `Hit capture and SRAM input timing <capture_and_sram.rst>`_ covers review findings R10 and R11 on runs T4 and P1.
 

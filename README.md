@@ -4,7 +4,7 @@ Percheron-ADF is the action data fetch block of one match-action stage of a swit
 
 ![Top level after placement, run P1](runs/top_place.png)
 
-The design is **not signed off**. Both levels are placed at 943 ps with timing met at SS before clock trees. The partition's flow now continues through scan stitching, clock tree, routing and views (`make table`), but no routed database from the committed flow has been signed off yet, and the top's back end is still to come. Until then a whole `signoff run` of either level fails on its layout, timing and deck checks, which signoff/pending lists.
+The design is **not signed off**. The partition `adf_table` was routed (0 DRC markers) and its whole `signoff run` (run R1) passed every check but `record`, whose figures that run wrote to runs/signoff.csv; a confirming whole run was not made after that. Both levels are placed at 943 ps with timing met at SS before clock trees. The partition's flow now continues through scan stitching, clock tree, routing and views (`make table`), but no routed database from the committed flow has been signed off yet, and the top's back end is still to come. Until then a whole `signoff run` of either level fails on its layout, timing and deck checks, which signoff/pending lists.
 
 ## Documents
 
@@ -22,17 +22,17 @@ Measured figures name the run (runs/README.rst) and the commit that gave them. T
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, setup at SS | 943 ps, WNS >= 0 | partition +103.9 ps, top +48.3 ps (placed, ideal clocks) | T4 a3271e9, P1 6219713 | open until routed |
-| Hold at FF | >= 0 | not run (no clock trees yet) | | open |
+| Clock, setup at SS | 943 ps, WNS >= 0 | partition +7.8 ps routed and extracted; top +48.3 ps placed with ideal clocks | R1 7a134f0, P1 6219713 | partition met, top open |
+| Hold at FF | >= 0 | partition +6.5 ps routed; top not run | R1 7a134f0 | partition met, top open |
 | Hit to operand latency | 8 cycles at most | 7 cycles | bench, 6276733 | met |
 | Lookup rate | 1 per table per cycle | 1.0 | bench workload, 6276733 | met |
 | BIST cycles | 12,000 at most | 5,137 | bench bist, 6276733 | met |
 | Cells per partition | about 24,000 planned | 23,178 synthesized, 23,962 placed instances | T4, a3271e9 | met |
 | Utilization, flat | 53% at RTL freeze | 55.1% at the first floorplan (312 x 208 um) | P1, 6219713 | open (outline fixed at freeze) |
 | Channels between partitions | 10 um at most | 10 um | P1, 6219713 | met |
-| Scan chains | 250 flops at most, none across a partition | planned 7 a partition (223 flops at most), 10 in the top (211 at most); not stitched yet | T4 | open |
-| SLVT share | 25% of cells at most | 0% at placement of the partition | T3, 7a2695a | open until routed |
-| Static IR drop | 2.5% per rail (1.5% partition, 1.0% top) | not run | | open |
+| Scan chains | 250 flops at most, none across a partition | partition 7 chains of 222 or 223 flops, stitched; top 10 planned (211 at most), not stitched yet | R1 7a134f0 | partition met, top open |
+| SLVT share | 25% of cells at most | partition 0.2% (47 of 23,649) routed | R1 7a134f0 | partition met, top open |
+| Static IR drop | 2.5% per rail (1.5% partition, 1.0% top) | partition 0.74% (estimated macro power); top not run | R1 7a134f0 | partition met, top open |
 | Bench coverage | 90% lines and branches | partition 100% and 100%, top 100% and 99.5% | sign-off coverage, 6276733 | met |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 15 of 20, top 29 of 30 and 20 of 20 | sign-off mutants, 6276733 | met |
 
