@@ -7,13 +7,16 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 export FLOW_LIB_DIR = $(PROJECT_DIR)/flow/lib
 
 # partition views
-# The four tables are one hardened adf_table, read through the abstract of its own run.
-# TABLE_NETLIST gives the partition's synthesized cells for the flat utilization.
+# The four tables are one hardened adf_table, read through the abstract of its own run:
+# by default the early views of its placement, and for 'make top' the views of its routed
+# layout. TABLE_NETLIST gives the partition's cells for the flat utilization, taken after
+# its own scan swap so that its scan flops count.
 TABLE_VIEWS ?= $(PROJECT_DIR)/build/adf_table/views
 TABLE_LEF = $(TABLE_VIEWS)/adf_table.lef
 TABLE_LIB_SLOW = $(TABLE_VIEWS)/adf_table_slow.lib
 TABLE_LIB_FAST = $(TABLE_VIEWS)/adf_table_fast.lib
-export TABLE_NETLIST ?= $(PROJECT_DIR)/build/adf_table/results/asap7/adf_table/base/1_synth.odb
+export TABLE_NETLIST ?= $(PROJECT_DIR)/build/adf_table/results/asap7/adf_table/base/2_1_floorplan.odb
+TABLE_GDS ?= $(PROJECT_DIR)/build/adf_table/results/asap7/adf_table/base/6_final.gds
 
 FORMAT_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 FORMAT_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -30,20 +33,29 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDER_MAP_FILE =
-export GDS_ALLOW_EMPTY = fake.*
 
 export ADDITIONAL_LEFS = $(FORMAT_LEF) $(TABLE_LEF)
 export ADDITIONAL_LIBS = $(FORMAT_LIB) $(TABLE_LIB_SLOW)
 
-# corners
+# timing
+# Every stage from the floorplan on repairs SS and FF together. The flow reads the SDC with
+# scan_en free, so that the enable net is buffered and the chains get hold repair.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FORMAT_LIB) $(TABLE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FORMAT_LIB) $(TABLE_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export HOLD_SLACK_MARGIN = 10
+export SIGNOFF_MODE = flow
+
+# scan
+export TOP_CHAINS := $(shell sed -n 's/.*localparam int TOP_CHAINS = \([0-9]*\);.*/\1/p' \
+  $(PROJECT_DIR)/rtl/adf_pkg.sv)
 
 # floorplan
-export TOP_OUTLINE ?= 312 208
+export TOP_OUTLINE ?= 317.5 212.4
 export TOP_UTILIZATION = 0.53
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# scan_flops.tcl swaps in the scan flops and then runs outline.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACE_HALO = 1 1
@@ -58,8 +70,21 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # clock tree
+# SDC_FILE is erased before the CTS step, so clock.tcl reads TOP_SDC
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+# The format SRAMs have no layout, and the partitions come from their own routed GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(wildcard $(TABLE_GDS))

@@ -16,11 +16,22 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The M5 straps run the full height of the channels. The first offset on the 48 nm pitch that
 # keeps every strap pair 0.1 um clear of the spans in front of the format SRAM pins is taken.
 # pdngen centres the first strap of a pair on the offset.
-set core_west [microns [[[ord::get_db_block] getCoreArea] xMin]]
+# The slivers between the core edges and the halos of the outer partitions are kept clear
+# too, since pdngen finds no way to join the M8 straps above a pair there to M9 (PDN-0179).
+set core [[ord::get_db_block] getCoreArea]
+set core_west [microns [$core xMin]]
 set strap_pitch 5.4
 set strap_width 0.12
 set strap_span [expr {2 * $strap_width + 0.072}]
 set gaps [lmap inst [instances_of fakeregfile_128x64] {pin_gap $inst}]
+set row_west inf
+set row_east -inf
+foreach inst [instances_of adf_table] {
+  set row_west [expr {min($row_west, [microns [[$inst getBBox] xMin]])}]
+  set row_east [expr {max($row_east, [microns [[$inst getBBox] xMax]])}]
+}
+lappend gaps [list $core_west [expr {$row_west - 1.0}]] \
+  [list [expr {$row_east + 1.0}] [microns [$core xMax]]]
 set m5_offset ""
 for {set step 0} {$step * 0.048 < $strap_pitch} {incr step} {
   set offset [expr {0.3 + $step * 0.048}]
@@ -28,7 +39,7 @@ for {set step 0} {$step * 0.048 < $strap_pitch} {incr step} {
   set clear 1
   foreach gap $gaps {
     lassign $gap from to
-    set index [expr {ceil(($from - 0.1 - $strap_span - $first) / $strap_pitch)}]
+    set index [expr {max(0, ceil(($from - 0.1 - $strap_span - $first) / $strap_pitch))}]
     if {$first + $index * $strap_pitch < $to + 0.1} {
       set clear 0
     }

@@ -4,8 +4,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func bist shift}} {
-  error "SIGNOFF_MODE is $mode, not func, bist or shift"
+if {$mode ni {func bist shift flow}} {
+  error "SIGNOFF_MODE is $mode, not func, bist, shift or flow"
 }
 set shift [expr {$mode eq "shift"}]
 
@@ -36,9 +36,15 @@ if {![llength $sram_cells]} {
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# scan_en is low in functional and BIST operation and high throughout shift. Holding it
-# keeps the shift paths out of the full-rate modes and the capture paths out of shift.
-set_case_analysis $shift [ports_matching input scan_en]
+# scan enable
+# The flow mode leaves scan_en free, so that the flow times the capture and the shift paths
+# together at the full rate. Held constant, the enable net would get no repair buffers, and
+# the links of the chains stitched after placement no hold repair.
+if {$mode ne "flow"} {
+  # scan_en is low in functional and BIST operation and high throughout shift. Holding it
+  # keeps the shift paths out of the full-rate modes and the capture paths out of shift.
+  set_case_analysis $shift [ports_matching input scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -68,7 +74,12 @@ set_output_delay {*}$outside -max [expr {$shift ? 5000 : 470}] [ports_matching o
 set_output_delay {*}$outside -min 0 [ports_matching output cfg_*]
 
 # scan
-set_input_delay {*}$outside -max [expr {$shift ? 5000 : 470}] [ports_matching input scan_*]
+# In the flow mode scan_en reaches every scan flop at the full rate. It changes only between
+# shift and capture, so there it gets the whole cycle rather than the 470 ps budget of the
+# data ports, and the flow still buffers its net.
+set_input_delay {*}$outside -max [expr {$shift ? 5000 : 470}] [ports_matching input scan_in*]
+set_input_delay {*}$outside -max [expr {$shift ? 5000 : $mode eq "flow" ? 0 : 470}] \
+  [ports_matching input scan_en]
 set_input_delay {*}$outside -min 0 [ports_matching input scan_*]
 set_output_delay {*}$outside -max [expr {$shift ? 5000 : 470}] [ports_matching output scan_*]
 set_output_delay {*}$outside -min 0 [ports_matching output scan_*]

@@ -1,0 +1,18 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set build [file normalize $::env(WORK_HOME)]
+set ::env(SIGNOFF_MODE) func
+
+# Each corner reads the extracted wires on its own, since one read_spef for both leaves the
+# fast corner a few ps off.
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_stage $build/route_report.txt "detailed route"
+
+gui::show "source [file join [file dirname [info script]] route_picture.tcl]" false

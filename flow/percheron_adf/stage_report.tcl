@@ -1,0 +1,189 @@
+source $::env(FLOW_LIB_DIR)/floorplan.tcl
+
+set ::macro_masters {adf_table fakeregfile_128x64}
+
+# rising clock arrival at a pin in ps, midway between early and late, as the port budgets
+# count it
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# clock pins of the top's own registers, without macros and clock gates
+proc register_clock_pins {} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_property [get_cells -of_objects $pin] ref_name]
+    if {$name ni $::macro_masters && ![string match ICG* $name]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# registers that launch to an output port or capture from an input port, other than the clock
+# and scan_en, which is constant in every mode that sign-off times at the full rate
+proc port_register_pins {} {
+  set names {}
+  foreach pin [register_clock_pins] {
+    dict set names [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set found {}
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [concat \
+      [get_fanout -from $inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $names $inst]} {
+      dict set found $inst [dict get $names $inst]
+    }
+  }
+  return [dict values $found]
+}
+
+proc format_clock_pins {} {
+  return [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] \
+    -filter "lib_pin_name == rclk"]
+}
+
+# clock pins of the registers that drive the inputs of one format SRAM
+proc format_drivers {sram} {
+  set names {}
+  foreach pin [register_clock_pins] {
+    dict set names [get_full_name $pin] $pin
+  }
+  set inputs [get_pins -of_objects $sram -filter "direction == input"]
+  set found {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[dict exists $names $name]} {
+      lappend found [dict get $names $name]
+    }
+  }
+  return $found
+}
+
+# Insertion delay of the partition from the clock_tree_path arcs of the Liberty view read
+# for the corner, midway between its fastest and slowest register.
+proc table_insertion {corner} {
+  set key [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
+  set view [lsearch -inline -glob $::env($key) */adf_table_*.lib]
+  if {$view eq ""} {
+    error "no adf_table view among the $corner libraries"
+  }
+  set text [read [set input [open $view]]]
+  close $input
+  set times {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)"
+    if {![regexp $pattern $text -> value]} {
+      error "$view has no ${kind}_clock_tree_path"
+    }
+    lappend times $value
+  }
+  return $times
+}
+
+# timing, cells and clock figures of a stage, with scan_en held low as in func and bist
+proc report_stage {file stage} {
+  set scan_en [get_ports scan_en]
+  set_case_analysis 0 $scan_en
+  set out [open $file w]
+
+  puts $out "$stage, func mode (ps)"
+  puts $out [format "%-6s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner {slow fast} {
+    puts $out [format "%-6s %10.1f %10.1f %10.1f %10.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+
+  set cells 0
+  set area 0.0
+  set slvt 0
+  set hold 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match hold* [$inst getName]]} {
+      incr hold
+    }
+  }
+  puts $out ""
+  puts $out [format "cells %d (%.0f um2), SLVT %d (%.1f %%), hold buffers %d" $cells $area $slvt \
+    [expr {100.0 * $slvt / $cells}] $hold]
+
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set registers [register_clock_pins]
+    set port_registers [port_register_pins]
+    set period [get_property [get_clocks clk] period]
+    puts $out ""
+    puts $out "clock arrival (ps), midway between early and late"
+    puts $out [format "%-34s %6s %8s %8s %8s" point corner arrival "to mean" limit]
+    foreach corner {slow fast} {
+      set mean [mean_arrival $registers $corner]
+      puts $out [format "%-34s %6s %8.1f" "mean of [llength $registers] registers" $corner $mean]
+      set early inf
+      set late -inf
+      foreach pin $port_registers {
+        set arrival [clock_arrival $pin $corner]
+        set early [expr {min($early, $arrival)}]
+        set late [expr {max($late, $arrival)}]
+      }
+      set off [expr {max($late - $mean, $mean - $early)}]
+      puts $out [format "%-34s %6s %8s %8.1f %8.1f" \
+        "[llength $port_registers] port registers, farthest" $corner "" $off [expr {0.05 * $period}]]
+      foreach pin [format_clock_pins] {
+        set sram [get_cells -of_objects $pin]
+        set drivers [mean_arrival [format_drivers $sram] $corner]
+        set arrival [clock_arrival $pin $corner]
+        puts $out [format "%-34s %6s %8.1f %8.1f   %.1f ahead of its drivers" \
+          [get_full_name $pin] $corner $arrival [expr {$arrival - $mean}] [expr {$drivers - $arrival}]]
+      }
+      lassign [table_insertion $corner] fastest slowest
+      set insertion [expr {($fastest + $slowest) / 2}]
+      foreach pin [get_pins -of_objects [get_cells -filter "ref_name == adf_table" u_table*] \
+          -filter "lib_pin_name == clk"] {
+        set arrival [expr {[clock_arrival $pin $corner] + $insertion}]
+        puts $out [format "%-34s %6s %8.1f %8.1f   pin %.1f, insertion %.1f to %.1f" \
+          "[get_full_name $pin] registers" $corner $arrival [expr {$arrival - $mean}] \
+          [expr {$arrival - $insertion}] $fastest $slowest]
+      }
+    }
+    puts $out ""
+    close $out
+    report_clock_skew -setup >> $file
+    set out [open $file a]
+  }
+
+  close $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -group_path_count 5 -format end >> $file
+  report_checks -path_delay min -group_path_count 5 -format end >> $file
+  report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $file
+  report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $file
+  unset_case_analysis $scan_en
+}
