@@ -40,6 +40,11 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 
+# The ECO routes the whole block again, which moved the rotator's worst path by 34 ps after
+# the repair had brought it to +22.8 ps (run C1), so the ECO repairs setup to a wider margin.
+# 224 endpoints lie below it after routing.
+export ECO_SETUP_SLACK_MARGIN = 50
+
 # The flow reads the SDC with scan_en free, since repair_design skips the enable's
 # 1,578-load net while it is constant and the flow would then ship it unbuffered.
 export SIGNOFF_MODE = flow

@@ -38,15 +38,22 @@ proc eco_figures {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# An ECO round on the routed database with the extracted wires, in three steps: eco_begin reads
-# the extraction and opens the incremental global route, eco_repair repairs, and eco_finish
-# legalizes, routes and fills. Every cell that is already placed and keeps its master stays
-# where it is, so that only new and resized cells are legalized, and the nets whose pins
-# changed or moved are routed again globally before the block is routed again in detail.
-proc eco_begin {spef} {
+# The extraction of the routed block, read for each corner before the SDC, because the SDC
+# chooses the register at the mean clock arrival that its port budgets count from, and a
+# choice made on unannotated wires was 19 ps late at FF after extraction (run C1, whose top
+# ECO then saw +4.6 ps of hold at cfg_in_data where sign-off found -14.4).
+proc eco_read_extraction {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# An ECO round on the routed database with the extracted wires read, in three steps: eco_begin
+# opens the incremental global route, eco_repair repairs, and eco_finish legalizes, routes and
+# fills. Every cell that is already placed and keeps its master stays
+# where it is, so that only new and resized cells are legalized, and the nets whose pins
+# changed or moved are routed again globally before the block is routed again in detail.
+proc eco_begin {} {
   eco_figures before
 
   set block [ord::get_db_block]
@@ -63,7 +70,7 @@ proc eco_begin {spef} {
 
 proc eco_repair {} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
-  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 }
 
@@ -154,8 +161,8 @@ proc eco_worst {} {
 # second round in the same session left the partition's routing with thousands of spacing
 # and area errors that detailed routing had not reported (run P11), so the ECO stops after
 # one round until that is understood.
-proc eco_close {spef {edits {}}} {
-  eco_begin $spef
+proc eco_close {{edits {}}} {
+  eco_begin
   if {$edits ne ""} {
     uplevel #0 $edits
   }

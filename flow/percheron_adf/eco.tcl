@@ -5,8 +5,9 @@ source $::env(FLOW_LIB_DIR)/eco.tcl
 source [file join [file dirname [info script]] stage_report.tcl]
 
 # The routed database is repaired against the flow mode of the SDC, the superset of func, bist
-# and shift at the full rate, with the clock tree as built and the wires as extracted.
+# and shift at the full rate, with the clock tree as built and the wires as extracted, which are read before the SDC.
 load_design 6_final.odb 6_final.sdc
+eco_read_extraction $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -77,7 +78,7 @@ proc align_port_clocks {} {
   }
 }
 
-eco_close $::env(RESULTS_DIR)/6_final.spef align_port_clocks
+eco_close align_port_clocks
 
 check_macros
 check_supplies

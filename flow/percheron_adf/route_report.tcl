@@ -6,13 +6,13 @@ set build [file normalize $::env(WORK_HOME)]
 set ::env(SIGNOFF_MODE) func
 
 # Each corner reads the extracted wires on its own, since one read_spef for both leaves the
-# fast corner a few ps off.
+# fast corner a few ps off. They come before the SDC, which picks its reference register on them.
 read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 if {$::env(FLOW_VARIANT) eq "eco"} {
   report_stage $build/eco_report.txt "eco on the routed database"
 } else {
