@@ -74,6 +74,42 @@ proc eco_repair {} {
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 }
 
+# Hold repair can leave a few endpoints below its margin (RSZ-0064, the hit capture of table 0
+# at -8.6 ps at FF in a trial of C1's top with its setup slack at +122.9 ps). Each such
+# endpoint gets buffers in front of its pin, at most four, while its setup slack stays above
+# the ECO's setup margin and one more buffer.
+proc eco_mend_hold {} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set limit [expr {$::env(ECO_SETUP_SLACK_MARGIN) + 30.0}]
+  set endpoints {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {$name ni $endpoints} {
+        lappend endpoints $name
+      }
+    }
+  }
+
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set count 0
+    while {$count < 4 && [get_property $pin slack_min] < $margin && \
+        [get_property $pin slack_max] > $limit} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+        -buffer_name hold_mend_${::eco_mend_index}_buffer -net_name hold_mend_$::eco_mend_index
+      incr ::eco_mend_index
+      incr count
+    }
+    puts [format "eco hold: %s behind %d buffers, hold %.1f ps, setup %.1f ps" $name $count \
+      [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+}
+set ::eco_mend_index 0
+
 proc eco_finish {} {
   set block [ord::get_db_block]
 
@@ -167,6 +203,7 @@ proc eco_close {{edits {}}} {
     uplevel #0 $edits
   }
   eco_repair
+  eco_mend_hold
   eco_finish
   eco_extract $::env(REPORTS_DIR)/eco_round_1.spef
   eco_figures "after round 1, extracted"
