@@ -42,8 +42,11 @@ export SLEW_MARGIN = 20
 
 # The ECO routes the whole block again, which moved the rotator's worst path by 34 ps after
 # the repair had brought it to +22.8 ps (run C1), so the ECO repairs setup to a wider margin.
-# 224 endpoints lie below it after routing.
+# 224 endpoints lie below it after routing. Paths still under the swap margin after the
+# ECO's extraction get SLVT cells, which keep the routing.
 export ECO_SETUP_SLACK_MARGIN = 50
+export ECO_HOLD_SLACK_MARGIN = 10
+export ECO_SWAP_MARGIN = 10
 
 # The flow reads the SDC with scan_en free, since repair_design skips the enable's
 # 1,578-load net while it is constant and the flow would then ship it unbuffered.

@@ -71,7 +71,7 @@ proc eco_begin {} {
 proc eco_repair {} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
   repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+    -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 }
 
 # Hold repair can leave a few endpoints below its margin (RSZ-0064, the hit capture of table 0
@@ -79,7 +79,7 @@ proc eco_repair {} {
 # endpoint gets buffers in front of its pin, at most four, while its setup slack stays above
 # the ECO's setup margin and one more buffer.
 proc eco_mend_hold {} {
-  set margin $::env(HOLD_SLACK_MARGIN)
+  set margin $::env(ECO_HOLD_SLACK_MARGIN)
   set limit [expr {$::env(ECO_SETUP_SLACK_MARGIN) + 30.0}]
   set endpoints {}
   foreach corner $::env(CORNERS) {
@@ -180,6 +180,70 @@ proc eco_extract {spef} {
   }
 }
 
+# Setup paths that still miss after the round's extraction get the faster threshold flavour
+# of their cells. A flavour keeps the footprint and the pins, so the routing and its
+# extraction stand and no second routing is needed. Cells on paths with less than 20 ps of
+# hold stay as they are, and a pass that leaves hold below zero and more than 1 ps worse than
+# before is taken back.
+proc eco_swap_threshold {} {
+  set target $::env(ECO_SWAP_MARGIN)
+  set hold_before [eco_worst_hold]
+  set count 0
+  for {set pass 0} {$pass < 50} {incr pass} {
+    # The paths are read to the end before any other query, since a query of hold or a
+    # change of cell frees the timer's paths.
+    set pins {}
+    foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 20 \
+        -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+    }
+
+    set swapped {}
+    foreach name [lsort -unique $pins] {
+      set pin [get_pins $name]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [get_property $pin slack_min] < 20.0} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem] && [llength [get_lib_cells -quiet */${stem}SL]]} {
+        dict set swapped [get_full_name $inst] [list $master ${stem}SL]
+      }
+    }
+    dict for {name masters} $swapped {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
+    }
+    if {![dict size $swapped]} {
+      break
+    }
+    set hold [eco_worst_hold]
+    if {$hold < 0.0 && $hold < $hold_before - 1.0} {
+      dict for {name masters} $swapped {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 0]] 0]
+      }
+      puts [format "eco threshold: pass %d taken back, hold would be %.1f ps" $pass $hold]
+      break
+    }
+    incr count [dict size $swapped]
+  }
+  puts [format "eco threshold: %d cells swapped to SLVT, setup %.1f ps, hold %.1f ps" $count \
+    [sta::worst_slack -max] [eco_worst_hold]]
+}
+
+proc eco_worst_hold {} {
+  set worst inf
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack -corner $corner -min])}]
+  }
+  return $worst
+}
+
 # worst setup and hold slack over both corners, in ps
 proc eco_worst {} {
   set worst inf
@@ -196,8 +260,10 @@ proc eco_worst {} {
 # partition's rotator went from +22.8 ps estimated to -11.1 ps extracted, run C1), but a
 # second round in the same session left the partition's routing with thousands of spacing
 # and area errors that detailed routing had not reported (run P11), so the ECO stops after
-# one round until that is understood.
-proc eco_close {{edits {}}} {
+# one round until that is understood. What the extraction still shows is mended by swaps of
+# threshold flavour, which need no routing (a trial of C1's partition went from -8.0 ps to
+# +22.3 ps with 12 cells).
+proc eco_close {{edits {}} {after {}}} {
   eco_begin
   if {$edits ne ""} {
     uplevel #0 $edits
@@ -207,6 +273,11 @@ proc eco_close {{edits {}}} {
   eco_finish
   eco_extract $::env(REPORTS_DIR)/eco_round_1.spef
   eco_figures "after round 1, extracted"
+  eco_swap_threshold
+  if {$after ne ""} {
+    uplevel #0 $after
+  }
+  eco_figures "after the threshold swaps"
   if {[eco_worst] < 0.0} {
     puts "eco: timing still misses after the round"
   }

@@ -47,6 +47,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 20
+export ECO_SWAP_MARGIN = 10
+
+# Routing again in the ECO moved hold at the top's port and scan registers by up to 8 ps (a
+# trial of C1's top), so its repair works to a wider hold margin.
+export ECO_HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 export SIGNOFF_MODE = flow
 

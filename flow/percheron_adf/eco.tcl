@@ -18,13 +18,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The tree is balanced on estimated wires, and a few small leaves that span a strip came out
 # of extraction up to 75 ps ahead of the mean arrival (run R9), beyond the 5% of the period
 # that the port budgets allow. Each port register more than 30 ps ahead at SS gets buffers in
-# front of its clock pin, at most four, until it is within 30 ps, and each one more than 40 ps
-# behind moves one level up the tree. The new and changed nets are timed without their wires
-# until the round is extracted.
+# front of its clock pin, at most four, until it is within 30 ps. The new nets are timed
+# without their wires until the round is extracted.
 set ::port_clock_index 0
 proc align_port_clocks {} {
   set mean [mean_arrival [register_clock_pins] slow]
-  set late {}
   foreach pin [port_register_pins] {
     set name [get_full_name $pin]
     set offset [expr {[clock_arrival $pin slow] - $mean}]
@@ -40,45 +38,56 @@ proc align_port_clocks {} {
     }
     if {$count} {
       puts [format "port clock: %s behind %d buffers, %+.1f ps from the mean at SS" $name $count $offset]
-      continue
     }
-    if {$offset > 40.0} {
-      lappend late [list $offset $pin]
-    }
-  }
-
-  # A register more than 40 ps late moves from its leaf to the net that feeds the leaf's
-  # buffer. A buffer does not gate, so the register stays behind the same clock gate. Each
-  # move loads a net higher in the tree and delays the registers that stay below it, and 40
-  # moves in one round of run R10 left the next 40 registers of those leaves later still, so
-  # a round moves only the four latest.
-  foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 3] {
-    lassign $entry offset pin
-    set name [get_full_name $pin]
-    set iterm [sta::sta_to_db_pin $pin]
-    set leaf [$iterm getNet]
-    set driver [[$leaf getFirstOutput] getInst]
-    set input [$driver findITerm A]
-    if {![string match BUF* [[$driver getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
-      puts [format "port clock: %s %+.1f ps from the mean at SS, left as it is" $name $offset]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect [$input getNet]
-    set moved [expr {[clock_arrival $pin slow] - $mean}]
-    if {$moved < -30.0} {
-      $iterm disconnect
-      $iterm connect $leaf
-      puts [format "port clock: %s %+.1f ps from the mean at SS, left as it is, since above %s it\
- would be %+.1f" $name $offset [$driver getName] $moved]
-      continue
-    }
-    puts [format "port clock: %s moved above %s, %+.1f ps from the mean at SS, was %+.1f" \
-      $name [$driver getName] $moved $offset]
   }
 }
 
-eco_close align_port_clocks
+# A port register more than 40 ps behind the mean after the round's extraction gets the SLVT
+# flavour of the buffers above it, leaf first and three levels at most. A flavour keeps the
+# footprint and the routing. Moving such registers up the tree (run R10, and a trial of C1's
+# top) gave them long wires and up to 112 ps of clock slew. The swaps are taken back if hold
+# comes out below zero and more than 1 ps worse than before.
+proc speed_late_port_clocks {} {
+  set hold_before [eco_worst_hold]
+  set registers [register_clock_pins]
+  set mean [mean_arrival $registers slow]
+  set swapped {}
+  foreach pin [port_register_pins] {
+    set offset [expr {[clock_arrival $pin slow] - $mean}]
+    if {$offset <= 40.0} {
+      continue
+    }
+    set was $offset
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 3 && $offset > 40.0} {incr level} {
+      set driver [[$net getFirstOutput] getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */${stem}SL] 0]
+        dict set swapped [$driver getName] $master
+        set mean [mean_arrival $registers slow]
+        set offset [expr {[clock_arrival $pin slow] - $mean}]
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    puts [format "port clock: %s %+.1f ps from the mean at SS, was %+.1f" [get_full_name $pin] \
+      $offset $was]
+  }
+
+  set hold [eco_worst_hold]
+  if {$hold < 0.0 && $hold < $hold_before - 1.0} {
+    dict for {name master} $swapped {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    puts [format "port clock: swaps taken back, hold would be %.1f ps" $hold]
+  }
+}
+
+eco_close align_port_clocks speed_late_port_clocks
 
 check_macros
 check_supplies
