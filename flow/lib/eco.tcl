@@ -76,11 +76,12 @@ proc eco_repair {} {
 
 # Hold repair can leave a few endpoints below its margin (RSZ-0064, the hit capture of table 0
 # at -8.6 ps at FF in a trial of C1's top with its setup slack at +122.9 ps). Each such
-# endpoint gets buffers in front of its pin, at most four, while its setup slack stays above
-# the ECO's setup margin and one more buffer.
+# endpoint gets buffers in front of its pin, at most four, while its setup slack stays 15 ps
+# above the ECO's setup margin, about one buffer's delay at SS. At the hit capture a buffer
+# moves 10 ps of hold slack at FF and 17 ps of setup slack at SS.
 proc eco_mend_hold {} {
   set margin $::env(ECO_HOLD_SLACK_MARGIN)
-  set limit [expr {$::env(ECO_SETUP_SLACK_MARGIN) + 30.0}]
+  set limit [expr {$::env(ECO_SETUP_SLACK_MARGIN) + 15.0}]
   set endpoints {}
   foreach corner $::env(CORNERS) {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
