@@ -206,6 +206,36 @@ Every run that decided something is listed here, with a short record beside it. 
      - 0 beyond stock (sampled)
      - as C1
      - `Format SRAMs beside their tables <top_floorplan.rst>`_
+   * - P12
+     - adf_table, C1's routed partition with the ECO of commit 05a6a41 (setup repaired to 50 ps)
+     - ECO, extracted in the session
+     - -8.0 (+22.3 after SLVT swaps in a later session)
+     - -14.1
+     - +10.4 at FF
+     - 0
+     -
+     - 2,730
+     - `ECO closure <eco_closure.rst>`_
+   * - R11
+     - percheron_adf, C1's routed top with the ECO of commit 05a6a41 (extraction read before the SDC)
+     - ECO, extracted in the session
+     - +9.8
+     - 0
+     - -39.1 at FF (a port register moved up the tree)
+     - 0
+     -
+     - 1,612 (11,189 cells)
+     - `ECO closure <eco_closure.rst>`_
+   * - R12
+     - percheron_adf, C1's routed top with the ECO of commit c7188e9
+     - slack and clocks of sign-off
+     - +9.9
+     - 0
+     - +6.5 at FF
+     - 0
+     -
+     -
+     - `ECO closure <eco_closure.rst>`_
 
 The record `Hit capture and SRAM input timing <capture_and_sram.rst>`_ covers review findings R10 and R11 on runs T4 and P1.
 

@@ -1,0 +1,74 @@
+ECO closure (runs P12, R11, R12 and C2)
+========================================
+
+Run C1 left three timing misses after its one-round ECOs: setup at -11.1 ps at SS in the partition's rotator, hold at -14.4 ps at FF on ``cfg_in_data`` at the top, and one top port register 51.0 ps from the mean clock arrival. The trials below ran the ECO stage of each level on copies of C1's routed databases (its base flow unchanged), each with the scripts of the commit named. None of them is a clean build.
+
+Reference register of the port budgets
+--------------------------------------
+
+The top's SDC counts the port budgets from the register nearest the mean clock arrival (``at_mean_arrival``), which it picks when it is read. The ECO read the SDC before the extraction, so it picked ``u_operand.op_valid[0]`` on unannotated wires. With the extraction read, the sign-off's own pick is ``u_operand.operand1[249]``, 19 ps earlier at FF. C1's ECO therefore saw +4.6 ps of hold on ``cfg_in_data[13]`` where sign-off found -14.4 ps, and left the 25 endpoints as they were. A session on C1's database that reads the extraction first reproduces sign-off's figure exactly:
+
+.. code-block:: text
+
+   DIAG mean fast 246.97492884051815
+   DIAG hold fast -14.385465098881406
+   DIAG chosen clk,u_operand.operand1[249]$_DFF_P_/CLK
+
+Both ECO scripts and both routed reports now read the extraction before the SDC (commit 05a6a41).
+
+Trials
+------
+
+P12 ran the partition's ECO of commit 05a6a41 (setup repaired to 50 ps) and R11 the top's. Both sessions read the extraction before the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - P12, partition
+     - R11, top
+   * - Setup at SS before the ECO
+     - -30.2
+     - 0.0
+   * - Hold at FF before the ECO
+     - +7.2
+     - -69.4 (C1's ECO saw -69.4 with 1,295.5 ps TNS, R11 1,451.6)
+   * - After repair, changed nets estimated: setup at SS / hold at FF
+     - +50.1 / +10.1
+     - +21.6 / -8.6
+   * - After routing, extracted in the session: setup at SS / hold at FF
+     - -8.0 / +10.4
+     - +9.8 / -39.1
+
+In P12 the worst path is still ``e4_offset[4]`` to ``e5_entry[21]``, from -30.2 ps to -8.0 ps. Repair split the 76-load offset net (``u_rotator/wire4723``) and the estimate of the new nets was 58 ps better than their extraction, so a wider setup margin does not carry over routing. The threshold swap below was then tried on P12's routed database in a session of its own: 12 cells on the rotator paths went to SLVT, setup came to +22.3 ps at SS, and hold stayed at +10.4 ps at FF.
+
+In R11, hold repair left ``u_hit0.e1_valid`` at -8.6 ps at FF with +122.9 ps of setup (RSZ-0064), and the worst after routing was the port register ``u_hit0.hit_error``, which the ECO had moved from its leaf to the net above (+50.8 ps late before). On that net it sat 37 ps of wire from the buffer, with 112.5 ps of clock slew at FF and a hold time of 17.9 ps on its scan input:
+
+.. code-block:: text
+
+   u_hit0.hit_error$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_R)  314.43  275.34  -39.09 (VIOLATED)
+   u_hit0.hit_error$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_R)  288.47  276.39  -12.07 (VIOLATED)
+   u_hit0.e1_valid$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  318.08  311.70   -6.39 (VIOLATED)
+
+R12 then ran the top's ECO of commit c7188e9 on C1's routed top in the same way. Its own report, and ``signoff run --only slack,clocks,electrical`` on its database (whose two failures were only the stale pending rows of slack and clocks):
+
+.. code-block:: text
+
+   eco after round 1, extracted slow: setup -1.4 ps (tns -3.8), hold 30.2 ps (tns 0.0)
+   eco after round 1, extracted fast: setup 144.5 ps (tns 0.0), hold 6.5 ps (tns 0.0)
+   eco threshold: 13 cells swapped to SLVT, setup 10.4 ps, hold 6.5 ps
+   port clock: u_hit0.hit_error$_SDFF_PN0_/CLK +33.8 ps from the mean at SS, was +55.4
+   figures: period_ns=0.943 setup_slack_ns=0.009904 hold_slack_ns=0.006462
+
+The farthest port register came to 40.0 ps from the mean at SS (limit 47.2). In R12 the hold mend stopped at the hit capture of table 0 with +2.6 ps of hold at FF and +38.2 ps of setup at SS, estimated, which routing moved to +6.5 ps. The mend now stops 15 ps above the setup margin instead of 30 (commit ff44cee), which gives such an endpoint one more buffer.
+
+Changes
+-------
+
+From these, the ECO of both levels (commits 36b150a, c7188e9 and ff44cee) now:
+
+- reads the extraction before the SDC;
+- after repair, puts up to four buffers in front of each endpoint that hold repair leaves below its margin, while the endpoint keeps the setup margin and 30 ps more;
+- after its routing and extraction, gives the cells of every path under 10 ps of setup the SLVT flavour of their master, pass by pass, leaving out cells on paths with less than 20 ps of hold and taking a pass back if it leaves hold below zero and more than 1 ps worse. A flavour has the footprint and pins of its master, so the routing and the extraction stay valid;
+- at the top, gives a port register more than 40 ps late after extraction the SLVT flavour of the clock buffers above it, leaf first and three levels at most, in place of moving it up the tree. On C1's routed top this brought ``u_hit0.hit_error`` from +51.0 ps to +30.2 ps;
+- at the top, repairs hold to 20 ps, since routing again moved hold at port and scan registers by up to 8 ps in R11.
