@@ -138,7 +138,8 @@ $(TABLE_BUILD)/final.done: $(TABLE_BUILD)/final.hash
 # GDS and routed report again, as the flow variant eco
 $(TABLE_BUILD)/eco.hash: $(TABLE_BUILD)/final.done FORCE
 	$(call hash_inputs,$(TABLE_RESULTS)/6_final.odb $(TABLE_RESULTS)/6_final.spef \
-	  $(TABLE_FLOW)/config.mk $(TABLE_FLOW)/eco.tcl $(TABLE_FLOW)/route_report.tcl $(TABLE_FLOW)/unique_vias.py \
+	  $(TABLE_FLOW)/config.mk $(TABLE_FLOW)/eco.tcl $(TABLE_FLOW)/eco_swap.tcl \
+	  $(TABLE_FLOW)/route_report.tcl $(TABLE_FLOW)/unique_vias.py \
 	  $(TABLE_FLOW)/stage_report.tcl $(FLOW_LIBRARY) $(ECO_LIBRARY) flow/sdc/adf_table.sdc,$(TABLE_DONT_USE))
 
 $(TABLE_BUILD)/eco.done: $(TABLE_BUILD)/eco.hash
@@ -146,7 +147,10 @@ $(TABLE_BUILD)/eco.done: $(TABLE_BUILD)/eco.hash
 	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/eco.tcl \
 	  ECO_RESULTS=$(CURDIR)/$(TABLE_FINAL) RUN_LOG_NAME_STEM=6_eco
 	cp $(TABLE_FINAL)/6_1_fill.sdc $(TABLE_FINAL)/6_final.sdc
-	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' FLOW_VARIANT=eco do-6_report
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap
+	$(TABLE_ORFS) DONT_USE_CELLS='$(TABLE_DONT_USE)' FLOW_VARIANT=eco do-gds
 	$(TABLE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(TABLE_FLOW)/route_report.tcl \
 	  RUN_LOG_NAME_STEM=6_route_report
 	$(PYTHON_EXE) $(TABLE_FLOW)/unique_vias.py $(TABLE_FINAL)/6_final.gds $(TABLE_FINAL)/6_final_merge.gds adf_table_

@@ -168,19 +168,6 @@ proc eco_finish {} {
   check_placement -verbose
 }
 
-# extraction of the routed block as the final report makes it, read for each corner
-proc eco_extract {spef} {
-  if {![info exists ::eco_extraction_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_extraction_corner X
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Setup paths that still miss after the round's extraction get the faster threshold flavour
 # of their cells. A flavour keeps the footprint and the pins, so the routing and its
 # extraction stand and no second routing is needed. Cells on paths with less than 20 ps of
@@ -256,15 +243,13 @@ proc eco_worst {} {
   return $worst
 }
 
-# One round, extracted in the session so that the log shows the slack that sign-off will
-# find. Routing the block again moves paths that no repair touched by up to about 35 ps (the
-# partition's rotator went from +22.8 ps estimated to -11.1 ps extracted, run C1), but a
-# second round in the same session left the partition's routing with thousands of spacing
-# and area errors that detailed routing had not reported (run P11), so the ECO stops after
-# one round until that is understood. What the extraction still shows is mended by swaps of
-# threshold flavour, which need no routing (a trial of C1's partition went from -8.0 ps to
-# +22.3 ps with 12 cells).
-proc eco_close {{edits {}} {after {}}} {
+# One round. Routing the block again moves paths that no repair touched by up to about 35 ps
+# (the partition's rotator went from +22.8 ps estimated to -11.1 ps extracted, run C1), and
+# what the extraction then shows is mended by swaps of threshold flavour in a session of its
+# own on the final database (eco_swap_close). The routing session extracts nothing, since a
+# database written after extract_parasitics in the session had thousands of spacing and
+# minimum area errors that detailed routing had not reported (runs P11, R10 and C2).
+proc eco_close {{edits {}}} {
   eco_begin
   if {$edits ne ""} {
     uplevel #0 $edits
@@ -272,14 +257,25 @@ proc eco_close {{edits {}} {after {}}} {
   eco_repair
   eco_mend_hold
   eco_finish
-  eco_extract $::env(REPORTS_DIR)/eco_round_1.spef
-  eco_figures "after round 1, extracted"
+}
+
+# Threshold swaps on the final database and its extraction, read before the SDC, and the
+# database, DEF and netlist written again for the GDS (a trial of C1's partition went from
+# -8.0 ps to +22.3 ps with 12 cells).
+proc eco_swap_close {{after {}}} {
+  eco_figures "routed, extracted"
   eco_swap_threshold
   if {$after ne ""} {
     uplevel #0 $after
   }
   eco_figures "after the threshold swaps"
   if {[eco_worst] < 0.0} {
-    puts "eco: timing still misses after the round"
+    puts "eco: timing still misses"
   }
+
+  write_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $::env(RESULTS_DIR)/6_final.def
+  write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 }

@@ -135,7 +135,7 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.hash
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/final.done FORCE
 	$(call hash_inputs,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 	  $(call top_setting,TOP_SDC) $(TOP_TABLE_INPUTS) $(call top_setting,TABLE_GDS) \
-	  $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,eco.tcl route_setup.tcl final.tcl \
+	  $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,eco.tcl eco_swap.tcl route_setup.tcl final.tcl \
 	  route_report.tcl route_picture.tcl stage_report.tcl) $(FLOW_LIBRARY) $(ECO_LIBRARY),$(TOP_DONT_USE))
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.hash
@@ -143,7 +143,10 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.hash
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl ECO_RESULTS=$(CURDIR)/$(TOP_FINAL) \
 	  RUN_LOG_NAME_STEM=6_eco
 	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco_swap.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_swap
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/route_report.tcl \
 	  RUN_LOG_NAME_STEM=6_route_report
 	touch $@
