@@ -1,5 +1,5 @@
-ECO closure (runs P12, R11, R12 and C2)
-========================================
+ECO closure (runs P12, R11, R12, C2, X1 and C3)
+================================================
 
 Run C1 left three timing misses after its one-round ECOs: setup at -11.1 ps at SS in the partition's rotator, hold at -14.4 ps at FF on ``cfg_in_data`` at the top, and one top port register 51.0 ps from the mean clock arrival. The trials below ran the ECO stage of each level on copies of C1's routed databases (its base flow unchanged), each with the scripts of the commit named. None of them is a clean build.
 
@@ -72,3 +72,24 @@ From these, the ECO of both levels (commits 36b150a, c7188e9 and ff44cee) now:
 - after its routing and extraction, gives the cells of every path under 10 ps of setup the SLVT flavour of their master, pass by pass, leaving out cells on paths with less than 20 ps of hold and taking a pass back if it leaves hold below zero and more than 1 ps worse. A flavour has the footprint and pins of its master, so the routing and the extraction stay valid;
 - at the top, gives a port register more than 40 ps late after extraction the SLVT flavour of the clock buffers above it, leaf first and three levels at most, in place of moving it up the tree. On C1's routed top this brought ``u_hit0.hit_error`` from +51.0 ps to +30.2 ps;
 - at the top, repairs hold to 20 ps, since routing again moved hold at port and scan registers by up to 8 ps in R11.
+
+Clean build C2 and the routing errors
+-------------------------------------
+
+C2 is ``make signoff NUM_CORES=8`` in a fresh clone with build/ and HOME empty, started at 01:46:05 UTC from commit c7188e9. At 01:54, with the partition in its clock tree stage and before any ECO stage had run, the clone was fast-forwarded to commit ff44cee, which changes only ``flow/lib/eco.tcl``. Two earlier starts of C2, from commits 05a6a41 and 36b150a, were stopped in the partition's flow when the trials above changed the ECO. The partition's base flow gave exactly C1's figures, and its ECO exactly P12's followed by the swaps:
+
+.. code-block:: text
+
+   eco after round 1, extracted slow: setup -8.0 ps (tns -14.1), hold 37.7 ps (tns 0.0)
+   eco threshold: 12 cells swapped to SLVT, setup 22.3 ps, hold 10.4 ps
+
+The partition's whole sign-off, run on C2's partition beside the build, passed slack (+22.3 ps setup at SS, +10.4 ps hold at FF), ir, gatesim and 21 other checks, and failed routing and drc:
+
+.. code-block:: text
+
+   fail rules/Min_Area/M2: 4798 in .../routing/violations.txt: _0057_ at 21.573 95.535 um, ...
+   fail rules/Corner_Spacing/M3: 2322 in .../routing/violations.txt: _0020_ and e4_offset[5] at 31.743 148.977 um, ...
+   fail rule/V1.M2.EN.2: 11648 of 'enclosure of V1 by M2 on one side : 5nm' at (37.12, 144.03) in adf_table, ...
+   SIGNOFF FAIL adf_table (not signed off): 24 passed; failed: routing, drc, slack; ...
+
+These are the errors of P11 and R10. The three runs have one step in common that C1, whose routing passed at both levels, did not have: the ECO's routing session ran ``extract_parasitics`` and then wrote its database. The flow's own final report writes its database before it extracts. X1 tested this on C1's partition after its ECO, whose routing had passed: one session read the database, wrote it, ran ``extract_parasitics`` as the ECO did and wrote it again (47.4 MB before, 63.6 MB after). ``signoff run --only routing`` passed on the first file and failed on the second with C2's errors (4,793 Min_Area on M2, 331 on M3, 434 on M4 and others). C2 was stopped, and from commit 076b6af the routing session extracts nothing, and the threshold swaps run in a session of their own on the final database and the final report's extraction (``eco_swap.tcl`` of each level), which writes the database, the DEF and the netlist again before the GDS is written. On P12's and R12's databases the new session swapped 12 cells each and gave the same slack as the swaps in the routing session.
