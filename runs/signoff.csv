@@ -4,15 +4,15 @@ adf_table,bench_hit_latency_cycles,7
 adf_table,bench_lookup_rate,1
 adf_table,bench_window_end_ns,6761.3
 adf_table,bench_window_start_ns,4868.7
-adf_table,cell_area_um2,2730.22
+adf_table,cell_area_um2,2730.97
 adf_table,core_area_um2,11283.4
 adf_table,die_area_um2,11801.6
 adf_table,excepted_endpoints,0
 adf_table,exceptions,1
-adf_table,hold_slack_ns,0.009778
+adf_table,hold_slack_ns,0.010387
 adf_table,period_ns,0.943
-adf_table,power_mw,28.2729
-adf_table,setup_slack_ns,-0.011086
+adf_table,power_mw,28.2908
+adf_table,setup_slack_ns,0.022277
 adf_table,synth_cells,23173
 adf_table,timed_endpoints,12026
-adf_table,wire_length_um,208813
+adf_table,wire_length_um,208824
