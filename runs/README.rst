@@ -236,6 +236,36 @@ Every run that decided something is listed here, with a short record beside it. 
      -
      -
      - `ECO closure <eco_closure.rst>`_
+   * - C2
+     - adf_table, clean build of commit c7188e9, fast-forwarded to ff44cee before any ECO stage (``make signoff``, 8 threads), stopped after the partition
+     - sign-off of the partition
+     - +22.3 after SLVT swaps
+     - 0
+     - +10.4 at FF
+     - 0
+     - 4,798 Min_Area on M2 and other routing errors, 11,648 V1.M2.EN.2 and other deck markers (database written after extraction)
+     - 2,731
+     - `ECO closure <eco_closure.rst>`_
+   * - X1
+     - adf_table, C1's partition after its ECO, written before and after ``extract_parasitics`` in one session
+     - routing check
+     -
+     -
+     -
+     -
+     - before: none; after: 4,793 Min_Area on M2 and others
+     -
+     - `ECO closure <eco_closure.rst>`_
+   * - C3
+     - adf_table, clean build of commit 076b6af (``make signoff``, 8 threads)
+     - SIGNOFF PASS (whole run beside the build, with ``--record``)
+     - +22.3
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0
+     - 2,731 (23,786 cells)
+     - `ECO closure <eco_closure.rst>`_
 
 The record `Hit capture and SRAM input timing <capture_and_sram.rst>`_ covers review findings R10 and R11 on runs T4 and P1.
 

@@ -93,3 +93,26 @@ The partition's whole sign-off, run on C2's partition beside the build, passed s
    SIGNOFF FAIL adf_table (not signed off): 24 passed; failed: routing, drc, slack; ...
 
 These are the errors of P11 and R10. The three runs have one step in common that C1, whose routing passed at both levels, did not have: the ECO's routing session ran ``extract_parasitics`` and then wrote its database. The flow's own final report writes its database before it extracts. X1 tested this on C1's partition after its ECO, whose routing had passed: one session read the database, wrote it, ran ``extract_parasitics`` as the ECO did and wrote it again (47.4 MB before, 63.6 MB after). ``signoff run --only routing`` passed on the first file and failed on the second with C2's errors (4,793 Min_Area on M2, 331 on M3, 434 on M4 and others). C2 was stopped, and from commit 076b6af the routing session extracts nothing, and the threshold swaps run in a session of their own on the final database and the final report's extraction (``eco_swap.tcl`` of each level), which writes the database, the DEF and the netlist again before the GDS is written. On P12's and R12's databases the new session swapped 12 cells each and gave the same slack as the swaps in the routing session.
+
+Clean build C3
+--------------
+
+C3 is ``make signoff NUM_CORES=8`` in a fresh clone with build/ and HOME empty, started at 02:59:52 UTC from commit 076b6af. At 04:14, with the top in its global route stage, the clone was fast-forwarded to commit 1b91633, which changes only run records, ``signoff/pending`` and the partition's row of ``runs/signoff.csv``, none of them an input of a flow stage. The partition's base flow and its ECO gave exactly C2's figures, now with clean routing, and the ECO's swap session found the same 12 cells:
+
+.. code-block:: text
+
+   eco before slow: setup -30.2 ps (tns -159.2), hold 39.0 ps (tns 0.0)
+   eco after repair, estimated on the changed nets slow: setup 50.1 ps (tns 0.0), hold 36.1 ps (tns 0.0)
+   eco threshold: 12 cells swapped to SLVT, setup 22.3 ps, hold 10.4 ps
+
+The partition's whole sign-off, run with ``--record`` on C3's partition as soon as its views were written, gave ``SIGNOFF PASS adf_table: 27 passed`` (record not compared, since that run wrote the row).
+
+The top was built against these views. Its ECO started from -13.0 ps of setup at SS and -49.2 ps of hold at FF, buffered 43 early port registers, put 909 hold buffers and the mend's buffers in, and after routing and the final report's extraction gave:
+
+.. code-block:: text
+
+   eco routed, extracted slow: setup 15.5 ps (tns 0.0), hold 21.2 ps (tns 0.0)
+   eco routed, extracted fast: setup 158.4 ps (tns 0.0), hold 9.8 ps (tns 0.0)
+   eco threshold: 0 cells swapped to SLVT, setup 15.5 ps, hold 9.8 ps
+
+with the farthest port register 36.1 ps from the mean at SS (limit 47.2).

@@ -4,7 +4,9 @@ design = "designs/adf_table.json"
 [files]
 synth = "build/adf_table/results/asap7/adf_table/base/1_2_yosys.v"
 odb = "build/adf_table/results/asap7/adf_table/eco/6_final.odb"
-gds = "build/adf_table/results/asap7/adf_table/eco/6_final.gds"
+# the copy whose via cells carry the partition's prefix, which the top merges, so that the
+# top's levels check finds this run on the same GDS
+gds = "build/adf_table/results/asap7/adf_table/eco/6_final_merge.gds"
 
 [[macro]]
 name = "fakeram_256x128"
