@@ -258,13 +258,33 @@ Every run that decided something is listed here, with a short record beside it. 
      - `ECO closure <eco_closure.rst>`_
    * - C3
      - adf_table, clean build of commit 076b6af (``make signoff``, 8 threads)
-     - SIGNOFF PASS (whole run beside the build, with ``--record``)
+     - SIGNOFF PASS (in ``make signoff``, record compared)
      - +22.3
      - 0
      - +10.4 at FF
      - 0
      - 0
      - 2,731 (23,786 cells)
+     - `ECO closure <eco_closure.rst>`_
+   * - C3
+     - percheron_adf, same build
+     - @TOP_STAGE@
+     - +14.0
+     - 0
+     - +9.8 at FF, +19.9 at SS
+     - 0
+     - 0 beyond stock (sampled)
+     - 1,646 (11,648 cells)
+     - `ECO closure <eco_closure.rst>`_
+   * - C3 flat
+     - both levels flat in sta, C3's netlists and extractions
+     - flat timing
+     - -26.7
+     -
+     - +9.8 at FF
+     -
+     -
+     -
      - `ECO closure <eco_closure.rst>`_
 
 The record `Hit capture and SRAM input timing <capture_and_sram.rst>`_ covers review findings R10 and R11 on runs T4 and P1.

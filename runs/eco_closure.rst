@@ -116,3 +116,77 @@ The top was built against these views. Its ECO started from -13.0 ps of setup at
    eco threshold: 0 cells swapped to SLVT, setup 15.5 ps, hold 9.8 ps
 
 with the farthest port register 36.1 ps from the mean at SS (limit 47.2).
+
+C3 ran for 8,524 s (02:59:52 to 05:21:56 UTC) and ended with ``make`` failing on the top's sign-off and on the flat timing. Its lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS adf_table: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   fail adf_table: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL percheron_adf (not signed off): 28 passed; failed: levels; open: record; ...
+   XCHECK PASS 4000 cycles after a reset of 9
+   SCAN PASS 38 chains, 8330 flops, longest 223
+   FLAT FAIL func SS: negative slack, setup -26.7 ps and hold 39.2 ps
+   FLAT PASS func FF: setup 139.3 ps, hold 9.8 ps
+   TARGETS PASS 16 targets
+
+The top merges the copy of the partition's GDS whose via cells carry the prefix ``adf_table_``, while the partition's own sign-off had judged the file without it, so the top's levels check found no partition run on its GDS. The partition's sign-off now judges the merged copy (commit fe5c2fa). The top's row of ``runs/signoff.csv`` was written by a whole run of the top with ``--record`` on a copy of C3's tree, which passed every check but levels (for the same reason) and record (the pending row that still stood). Both whole runs were then made again on that copy with the configuration of commit fe5c2fa:
+
+.. code-block:: text
+
+   SIGNOFF PASS adf_table: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   @TOP_VERDICT@
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C1 partition
+     - C3 partition
+     - C1 top
+     - C3 top
+   * - Setup at SS (ps)
+     - -11.1
+     - +22.3
+     - +21.4
+     - +14.0
+   * - Hold at SS / TT / FF (ps)
+     - +9.8 at FF
+     - +39.2 / +21.2 / +10.4
+     - -3.0 / -7.9 / -14.4
+     - +19.9 / +13.5 / +9.8
+   * - Port registers from the mean at SS (ps, limit 47.2)
+     - 34.8
+     - 34.9
+     - 51.0
+     - 36.1
+   * - Static drop VDD / VSS (%, limit 1.5 and 1.0)
+     - 0.47
+     - 0.47
+     - 1.14 / 1.04
+     - 0.77 / 1.00
+   * - Routing and DRC
+     - clean
+     - clean
+     - M4 markers, LVS stop (via cell names)
+     - clean (deck on 141 of 704 windows)
+   * - Cells
+     - 23,787
+     - 23,786
+     - 11,071
+     - 11,648
+
+Flat timing
+-----------
+
+The flat timing of both levels (``scripts/flat_timing.tcl``, both netlists and their extractions in sta) misses setup in func and bist at SS on the hit capture of table 0:
+
+.. code-block:: text
+
+   Startpoint: hit_action[0] (input port clocked by clk)
+   Endpoint: u_hit0.e1_action[0]$_DFF_P_
+    48.0  345.1 ^ u_table1/u_collar3/u_data_gate/u_cell/GCLK (ICGx1_ASAP7_75t_R)
+     0.8  473.0 ^ u_table1/u_collar3/data[99]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   613.0 1086.0 v input external delay
+
+Flat, the SDC's reference register is the one nearest the mean of all 8,330 registers of both levels, a partition register at 473.0 ps, where the top's own sign-off counts from the mean of its 2,094 registers (400.7 ps at SS). The top's tree places each partition clock pin for the midpoint of the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` (230.7 and 342.2 ps at SS, midpoint 286.5 ps), while the partition's registers arrive 344.6 ps after the pin on average (the partition's sign-off), so the 6,236 partition registers sit about 58 ps later than the top planned and move the flat mean about 70 ps later than the top's. The hit capture, with 14 ps of setup at the top, then misses by 26.7 ps. Hold is met flat at SS and FF. The fix is in the top's clock tree (``flow/percheron_adf/clock.tcl``), which must place the partition pins for the partitions' mean arrival rather than the midpoint of the views' range, followed by a new build of the top. It was not run in this session. The miss stands in ``signoff/pending`` under ``flat_timing``.

@@ -2,9 +2,9 @@
 
 Percheron-ADF is the action data fetch block of one match-action stage of a switch ASIC. Every cycle it takes a hit from each of four match units (action ID, line index, byte offset), reads the table's format entry and its 512-bit action line, rotates, masks and extracts the entry's fields, and returns them on a 1,024-bit operand bus seven cycles later, or raises a fetch error four cycles after the hit. It is built in ASAP7 for 943 ps (1.06 GHz) at the SS corner. Each of its four hardened table partitions (`adf_table`) holds four 256x128 action SRAMs, and the top (`percheron_adf`) holds the four 128x64 format SRAMs, the operand register, an in-band configuration agent and the memory BIST controller. It has full scan with clock gating.
 
-![Routed top level, run C1](runs/top_route.png)
+![Routed top level, run C3](runs/top_route.png)
 
-The design is **not signed off**. Each format SRAM now stands at the north end of a slot beside its own table, and one `make signoff` ran from a clean clone with build/ empty (run C1, 2 h 17 min at 8 threads, commit 38b37ff). The top then met setup at every corner (+21.4 ps at SS), the slew limit and the static drop summed over both levels (1.55% and 1.52% against 2.5%), and the project's targets check passed all 16 targets, but both whole `signoff run`s failed. The partition misses setup by 11.1 ps at SS on three rotator paths. The top misses hold by up to 14.4 ps at FF on the flit input, one port register lies 51.0 ps from the mean clock arrival (limit 47.2), and its own drop, DRC and LVS failed. Runs on copies of C1's build then showed the fixes now in the flow for the top's drop (format SRAM grid, R10: within 1.0%) and for its DRC and LVS (renamed partition via cells, C1m: both pass), and an ECO in two rounds that closes the partition's setup but breaks its routing (P11), so the flow keeps one round. No clean build of the final commit was run. signoff/pending lists every remaining miss with its figure, and runs/top_floorplan.rst records the runs. The RTL is frozen at commit c1fa1ab.
+The partition signs off, and the top and the flat timing across both levels do not, so the design is **not signed off**. One `make signoff NUM_CORES=8` ran from a clean clone with build/ and HOME empty (run C3, 8,524 s, started from commit 076b6af and fast-forwarded before the top's ECO to 1b91633, whose changes touch no flow input). In it the partition gave SIGNOFF PASS (28 checks, its record row compared), and the top passed 28 checks and failed levels, since the partition's run had judged a different copy of its GDS than the one the top merges, with its record row still to be written. With the partition's sign-off pointed at the merged copy (commit fe5c2fa) and the top's row written by a whole run with `--record` on C3's build, both whole runs were made again on C3's build. The partition gave SIGNOFF PASS again. The top passed every check but ir, whose drop on VSS came to 1.014% against its 1.0% share (0.998% in the two runs before, in which the levels check had not accepted the partition's run); the drop summed over both levels stays within 2.5%. The project's own checks on C3: the scan chains trace and shift (38 chains, 8,330 flops, longest 223), the four-state check and the targets check pass, and the flat timing of both levels misses setup by 26.7 ps at SS on the hit capture of table 0. Flat, the budgets count from a register about 70 ps later than the top's own mean, because the top's tree places each partition's clock pin for the midpoint of the views' clock tree range (286.5 ps from the pin at SS) while the partition's registers arrive 344.6 ps after it on average. Both fixes need a new build of the top and were not run in this session. signoff/pending lists the misses, and runs/eco_closure.rst records the runs. The RTL is frozen at commit c1fa1ab.
 
 ## Documents
 
@@ -24,27 +24,27 @@ Measured figures name the run (runs/README.rst) and the commit that gave them. T
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, setup at SS | 943 ps, WNS >= 0 | partition -11.1 ps; top +21.4 ps (routed, ECO, extracted) | C1 38b37ff | partition missed, top met |
-| Hold at SS, TT and FF | >= 0 | partition +9.8 ps at FF; top -3.0 ps at SS, -7.9 ps at TT, -14.4 ps at FF | C1 38b37ff | partition met, top missed |
-| Port registers from the mean clock arrival | 47.2 ps at most | partition 34.8 ps; top 51.0 ps at SS in C1 (one register), met in R10 | C1 38b37ff, R10 | top missed in C1 |
-| Slew, capacitance, fanout | within the Liberty and SDC limits | no pin over at either level | C1 38b37ff | met |
-| Hit to operand latency | 8 cycles at most | 7 cycles | C1 (bench) | met |
-| Lookup rate | 1 per table per cycle | 1.0 | C1 (bench workload) | met |
-| BIST cycles | 12,000 at most | 5,137 | C1 (bench) | met |
-| BIST on the routed netlist | passes | passes at both levels (gate-level bench) | C1 38b37ff | met |
-| Cells per partition | about 24,000 planned | 23,173 synthesized, 23,787 placed and routed | C1 | met |
-| Die area | 67,437.5 um2 at most | 67,437 um2 (317.5 x 212.4 um) | C1 38b37ff | met |
-| Utilization, flat | 53% at RTL freeze | 53.8% placed | C1 38b37ff | met |
-| Channels between partitions | 10 um at most | 9.954, 4.818 and 9.954 um; edge slots 9.960 and 9.972 um | C1 38b37ff | met |
-| Scan chains | 250 flops at most, none across a partition | 38 chains (10 top, 7 in each partition), longest 223, all shift in the gate-level simulation | C1 38b37ff | met |
-| SLVT share | 25% of cells at most | 1.3% over both levels | C1 38b37ff | met |
-| Static IR drop | 2.5% per rail (1.5% partition, 1.0% top) | partition 0.47%; top 1.14% VDD, 1.04% VSS in C1, within 1.0% with the format SRAM grid in R10; summed 1.55% and 1.52% in C1 (estimated macro power) | C1 38b37ff, R10 b6a325f | top met in R10, sum met |
-| DRC | no class of error beyond a stock block's | partition clean; top M4 markers in C1 from a via cell merged with the partition's, clean with renamed via cells (C1m, sampled windows) | C1 38b37ff, C1m 4226e4f | met in C1m |
-| LVS | layout matches | partition passes; top stopped in C1 on the same via cells, passes in C1m | C1 38b37ff, C1m 4226e4f | met in C1m |
-| Bench coverage | 90% lines and branches | partition 100% and 100%, top 100% and 99.5% | C1 | met |
-| Mutants | 85% of 30, 70% of 20 in control | passed at both levels | C1 | met |
+| Clock, setup at SS | 943 ps, WNS >= 0 | partition +22.3 ps; top +14.0 ps (routed, ECO, extracted); flat -26.7 ps in func and bist on the hit capture of table 0 | C3 076b6af | met at each level, missed flat |
+| Hold at SS, TT and FF | >= 0 | partition +39.2 / +21.2 / +10.4 ps; top +19.9 / +13.5 / +9.8 ps; flat +39.2 ps at SS and +9.8 ps at FF | C3 076b6af | met |
+| Port registers from the mean clock arrival | 47.2 ps at most | partition 34.9 ps; top 36.1 ps | C3 076b6af | met |
+| Slew, capacitance, fanout | within the Liberty and SDC limits | no pin over at either level | C3 076b6af | met |
+| Hit to operand latency | 8 cycles at most | 7 cycles | C3 (bench) | met |
+| Lookup rate | 1 per table per cycle | 1.0 | C3 (bench workload) | met |
+| BIST cycles | 12,000 at most | 5,137 | C3 (bench) | met |
+| BIST on the routed netlist | passes | passes at both levels (gate-level bench) | C3 076b6af | met |
+| Cells per partition | about 24,000 planned | 23,173 synthesized, 23,786 placed and routed | C3 | met |
+| Die area | 67,437.5 um2 at most | 67,437 um2 (317.5 x 212.4 um) | C3 076b6af | met |
+| Utilization, flat | 53% at RTL freeze | 53.8% placed | C3 076b6af | met |
+| Channels between partitions | 10 um at most | 9.954, 4.818 and 9.954 um; edge slots 9.960 and 9.972 um | C3 076b6af | met |
+| Scan chains | 250 flops at most, none across a partition | 38 chains (10 top, 7 in each partition), 8,330 flops, longest 223, all shift in the gate-level simulation | C3 076b6af | met |
+| SLVT share | 25% of cells at most | 1.6% over both levels | C3 076b6af | met |
+| Static IR drop | 2.5% per rail (1.5% partition, 1.0% top) | partition 0.47%; top 0.77% VDD, 1.014% VSS in the last whole run (0.998% in the two before); summed 1.17% VDD and 1.47% VSS in C3's targets check (estimated macro power) | C3 076b6af | top missed on VSS, sum met |
+| DRC | no class of error beyond a stock block's | none at either level (the top's deck on 141 of its 704 windows) | C3 076b6af | met |
+| LVS | layout matches | passes at both levels | C3 076b6af | met |
+| Bench coverage | 90% lines and branches | partition 100% and 100%, top 100% and 99.5% | C3 | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 80%, top 100% and 100% | C3 | met |
 
-Open items with their figures stand in signoff/pending. The project's own checks of run C1: the flat timing of both levels misses setup by 11.1 ps at SS inside the partition and hold by 3.4 ps at FF (13.5 ps in shift), and the scan shift and four-state checks stopped because Icarus could not compile the SRAM models' new chip-enable checks. After that fix (commit 6dcdba0) the scan chains of C1's routed netlists trace and shift (38 chains, 8,330 flops, longest 223), the four-state check of the RTL passes, and the targets check passes all 16 targets on C1.
+Open items with their figures stand in signoff/pending. The four-state reset check passed on the RTL and on the routed netlists of C3, and the targets check passed all 16 targets on C3.
 
 ## Building and testing
 
