@@ -135,7 +135,11 @@ The top merges the copy of the partition's GDS whose via cells carry the prefix 
 .. code-block:: text
 
    SIGNOFF PASS adf_table: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-   @TOP_VERDICT@
+   fail drop/VSS: 1.0137 % (at most 1), 7.1 mV at wire5381 (87.048, 152.28)
+   fail power_mw: 145.96, recorded as 32.799 (within 0.656)
+   SIGNOFF FAIL percheron_adf (not signed off): 28 passed; failed: ir, record; ...
+
+The levels check now passed, and with it the top counted each partition with its own run's power: the block's power came to 146.0 mW in place of the top's own 32.8 mW, and the drop on VSS rose from 0.998% to 1.014%, over the top's 1.0% share. The worst point, ``wire5381`` at (87.048, 152.28) um, lies in the channel between partitions 0 and 1, below the format SRAM of table 1. The record failed on the power of the row written before. A whole run with ``--record`` of this state was started at the end of the session (see the closing lines of this record).
 
 .. list-table::
    :header-rows: 1
