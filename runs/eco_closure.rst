@@ -139,7 +139,15 @@ The top merges the copy of the partition's GDS whose via cells carry the prefix 
    fail power_mw: 145.96, recorded as 32.799 (within 0.656)
    SIGNOFF FAIL percheron_adf (not signed off): 28 passed; failed: ir, record; ...
 
-The levels check now passed, and with it the top counted each partition with its own run's power: the block's power came to 146.0 mW in place of the top's own 32.8 mW, and the drop on VSS rose from 0.998% to 1.014%, over the top's 1.0% share. The worst point, ``wire5381`` at (87.048, 152.28) um, lies in the channel between partitions 0 and 1, below the format SRAM of table 1. The record failed on the power of the row written before. A whole run with ``--record`` of this state was started at the end of the session (see the closing lines of this record).
+The levels check now passed, and with it the top counted each partition with its own run's power: the block's power came to 146.0 mW in place of the top's own 32.8 mW, and the drop on VSS rose from 0.998% to 1.014%, over the top's 1.0% share. The worst point, ``wire5381`` at (87.048, 152.28) um, lies in the channel between partitions 0 and 1, below the format SRAM of table 1. The record failed on the power of the row written before. A last whole run of the top with ``--record`` on the same copy then wrote the top's row of ``runs/signoff.csv`` from this state:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 261 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL percheron_adf (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the drop on VSS in ``signoff/pending``, the top's whole run is expected to end OPEN on ir alone. No run was made after the pending row was written.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ percheron_adf,excepted_endpoints,0
 percheron_adf,exceptions,1
 percheron_adf,hold_slack_ns,0.009775
 percheron_adf,period_ns,0.943
-percheron_adf,power_mw,32.7993
+percheron_adf,power_mw,145.962
 percheron_adf,setup_slack_ns,0.013995
 percheron_adf,synth_cells,7655
 percheron_adf,timed_endpoints,19105
