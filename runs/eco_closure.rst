@@ -147,7 +147,12 @@ The levels check now passed, and with it the top counted each partition with its
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL percheron_adf (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-With the drop on VSS in ``signoff/pending``, the top's whole run is expected to end OPEN on ir alone. No run was made after the pending row was written.
+With the drop on VSS in ``signoff/pending``, a confirming whole run of the top on the same copy (commit 2a20db5) compared the record and ended:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 284 s
+   SIGNOFF OPEN percheron_adf (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

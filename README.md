@@ -4,7 +4,7 @@ Percheron-ADF is the action data fetch block of one match-action stage of a swit
 
 ![Routed top level, run C3](runs/top_route.png)
 
-The partition signs off, and the top and the flat timing across both levels do not, so the design is **not signed off**. One `make signoff NUM_CORES=8` ran from a clean clone with build/ and HOME empty (run C3, 8,524 s, started from commit 076b6af and fast-forwarded before the top's ECO to 1b91633, whose changes touch no flow input). In it the partition gave SIGNOFF PASS (28 checks, its record row compared), and the top passed 28 checks and failed levels, since the partition's run had judged a different copy of its GDS than the one the top merges, with its record row still to be written. With the partition's sign-off pointed at the merged copy (commit fe5c2fa) and the top's row written by a whole run with `--record` on C3's build, both whole runs were made again on C3's build. The partition gave SIGNOFF PASS again. The top passed every check but ir, whose drop on VSS came to 1.014% against its 1.0% share (0.998% in the two runs before, in which the levels check had not accepted the partition's run and the partitions' own power, 113 mW of the block's 146.0 mW, was left out); the drop summed over both levels stays within 2.5%. The project's own checks on C3: the scan chains trace and shift (38 chains, 8,330 flops, longest 223), the four-state check and the targets check pass, and the flat timing of both levels misses setup by 26.7 ps at SS on the hit capture of table 0. Flat, the budgets count from a register about 70 ps later than the top's own mean, because the top's tree places each partition's clock pin for the midpoint of the views' clock tree range (286.5 ps from the pin at SS) while the partition's registers arrive 344.6 ps after it on average. Both fixes need a new build of the top and were not run in this session. signoff/pending lists the misses, and runs/eco_closure.rst records the runs. The RTL is frozen at commit c1fa1ab.
+The partition signs off, and the top and the flat timing across both levels do not, so the design is **not signed off**. One `make signoff NUM_CORES=8` ran from a clean clone with build/ and HOME empty (run C3, 8,524 s, started from commit 076b6af and fast-forwarded before the top's ECO to 1b91633, whose changes touch no flow input). In it the partition gave SIGNOFF PASS (28 checks, its record row compared), and the top passed 28 checks and failed levels, since the partition's run had judged a different copy of its GDS than the one the top merges, with its record row still to be written. With the partition's sign-off pointed at the merged copy (commit fe5c2fa) and the top's row written by a whole run with `--record` on C3's build, both whole runs were made again on C3's build. The partition gave SIGNOFF PASS again. The top passed every check but ir (SIGNOFF OPEN in the confirming run, 29 checks passed, record compared), whose drop on VSS came to 1.014% against its 1.0% share (0.998% in the two runs before, in which the levels check had not accepted the partition's run and the partitions' own power, 113 mW of the block's 146.0 mW, was left out); the drop summed over both levels stays within 2.5%. The project's own checks on C3: the scan chains trace and shift (38 chains, 8,330 flops, longest 223), the four-state check and the targets check pass, and the flat timing of both levels misses setup by 26.7 ps at SS on the hit capture of table 0. Flat, the budgets count from a register about 70 ps later than the top's own mean, because the top's tree places each partition's clock pin for the midpoint of the views' clock tree range (286.5 ps from the pin at SS) while the partition's registers arrive 344.6 ps after it on average. Both fixes need a new build of the top and were not run in this session. signoff/pending lists the misses, and runs/eco_closure.rst records the runs. The RTL is frozen at commit c1fa1ab.
 
 ## Documents
 
