@@ -268,7 +268,7 @@ Every run that decided something is listed here, with a short record beside it. 
      - `ECO closure <eco_closure.rst>`_
    * - C3
      - percheron_adf, same build
-     - sign-off (whole runs on C3's build): every check but ir (VSS 1.014%) and record
+     - SIGNOFF OPEN in the confirming whole run on C3's build (29 passed, open on ir: VSS 1.014%)
      - +14.0
      - 0
      - +9.8 at FF, +19.9 at SS
