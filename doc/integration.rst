@@ -3,7 +3,7 @@ Percheron-ADF integration notes
 
 Percheron-ADF is delivered as one hard block, ``percheron_adf``, with four placements of the hardened table partition ``adf_table`` inside it. The chip sees a rectangle of 317.5 x 212.4 um with its signal pins on all four edges, one clock, one synchronous reset and supply pins on M9. ``make handoff`` writes the views into ``build/handoff`` from the final databases of both levels (``build/percheron_adf`` and ``build/adf_table``, or those named by ``HANDOFF_TOP``, ``HANDOFF_TABLE`` and ``HANDOFF_TABLE_VIEWS``), and its ``README.txt`` names the databases it read. It builds no layout of its own and stops when an input is missing.
 
-Both levels and the flat timing across them sign off. The figures below come from the clean build C5 of both levels (flow of commit b86627f), except where a row names another run, and every measured figure stands once, in the table under Measured figures. The views listed below were written by ``make handoff`` from the final databases of trial T3, whose layout C5 rebuilt exactly (see runs/flat_alignment.rst).
+Both levels and the flat timing across them sign off. The figures below come from run C6, the clean build of release 1.0 (commit 4279cb5), except where a row names another run, and every measured figure stands once, in the table under Measured figures. The views listed below were written by ``make handoff`` from C6's final databases.
 
 Views
 -----
@@ -75,7 +75,7 @@ Power
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's mesh: vertical straps 2.0 um wide, 1.0 um apart, alternating between the rails at a pitch of 3.0 um and running the full height of the die. M8 straps join them through M7 straps to the partitions' M6 power pins and to the top's own grid (see the implementation plan, Power and layers). The static drop was computed with the chip's bumps assumed on a 25 um checkerboard centred on the die, so that each rail has a bump every 50 um along the rows and columns, each bump feeding every M9 strap of its rail under its 16 um pad at three points 6 um apart (the ``[power]`` sources of ``signoff/percheron_adf.toml``). A chip grid that feeds the straps less densely will see a larger drop.
 
-The 2.5% static drop limit is shared as 1.5% in the partition and 1.0% in the top, since the two drops add. The power figures rest on the assumed SRAM power (1.5 mW per action SRAM, 0.4 mW per format SRAM at full read rate) and are estimates. In run C5 both levels meet their shares. A chip grid that feeds the straps less densely than the assumed bumps will raise the top's drop.
+The 2.5% static drop limit is shared as 1.5% in the partition and 1.0% in the top, since the two drops add. The power figures rest on the assumed SRAM power (1.5 mW per action SRAM, 0.4 mW per format SRAM at full read rate) and are estimates. In run C6 both levels meet their shares. A chip grid that feeds the straps less densely than the assumed bumps will raise the top's drop.
 
 Layers and keep-outs
 --------------------
@@ -155,9 +155,9 @@ The minimum input delay of 20 ps lies below the clock-to-output of every flop of
      - 600 / 0
      - 5,000 / 0
 
-The partition's own SDC (``flow/sdc/adf_table.sdc``) and the port rows of ``signoff/adf_table.toml`` hold these values, with ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. A partition scan path crosses the top from pin to pin. In func and bist the top's port budget of 470 ps and the partition's share of 313 ps leave 130 ps for the top's wire, which is why a partition's scan pins belong on the north edge above it. From run R9 they stand there, and in run C5 every scan port met setup in func and bist.
+The partition's own SDC (``flow/sdc/adf_table.sdc``) and the port rows of ``signoff/adf_table.toml`` hold these values, with ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. A partition scan path crosses the top from pin to pin. In func and bist the top's port budget of 470 ps and the partition's share of 313 ps leave 130 ps for the top's wire, which is why a partition's scan pins belong on the north edge above it. From run R9 they stand there, and in run C6 every scan port met setup in func and bist.
 
-The budgets hold only while the port registers of both levels stay within 5% of the period (47.2 ps) of their level's mean clock arrival. Both levels meet this in run C5 (34.9 ps and 31.1 ps). The top's tree clocks each partition pin ahead of the top's mean by the mean arrival of the partition's own registers, which the partition's view session measures, and the partitions' registers lie within 20 ps of the top's mean at SS, so the mean over the registers of both levels lies within 7 ps of the top's own. Flat timing of both levels passes in run C5.
+The budgets hold only while the port registers of both levels stay within 5% of the period (47.2 ps) of their level's mean clock arrival. Both levels meet this in run C6 (34.9 ps and 31.1 ps). The top's tree clocks each partition pin ahead of the top's mean by the mean arrival of the partition's own registers, which the partition's view session measures, and the partitions' registers lie within 20 ps of the top's mean at SS, so the mean over the registers of both levels lies within 7 ps of the top's own. Flat timing of both levels passes in run C6.
 
 Measured figures
 ----------------
@@ -170,34 +170,34 @@ Measured figures
      - Run
    * - Mean clock arrival at the top's registers, SS / TT / FF
      - 482.2 / 356.5 / 284.5 ps
-     - C5 sign-off
+     - C6 sign-off
    * - Mean clock arrival at the partition's registers from its clock pin, SS / TT / FF
      - 344.6 / 250.9 / 197.7 ps with the sign-off's ``BUFx4`` driving the pin; 322.8 ps at SS and 193.6 ps at FF for 40 ps of slew at the pin
-     - C5 sign-off; partition's view session
+     - C6 sign-off; partition's view session
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the partition's views, SS / FF
      - 230.7 and 342.2 ps / 140.9 and 206.7 ps
-     - C5, partition views
+     - C6, partition views
    * - Port registers from the mean, worst at SS
      - partition 34.9 ps, top 31.1 ps (limit 47.2 ps)
-     - C5 sign-off
+     - C6 sign-off
    * - Setup WNS at SS, func
      - partition +22.3 ps, top +8.9 ps, flat +18.3 ps
-     - C5 sign-off and flat timing
+     - C6 sign-off and flat timing
    * - Hold WNS, func
      - partition +39.2 ps at SS, +21.2 ps at TT, +10.4 ps at FF; top +25.5 ps at SS, +18.0 ps at TT, +10.8 ps at FF; flat +5.4 ps at FF (+0.2 ps in shift)
-     - C5 sign-off and flat timing
+     - C6 sign-off and flat timing
    * - Power at TT on the sustained workload
      - each partition 28.3 mW, 146.1 mW in all with the top and its format SRAMs (estimates)
-     - C5 sign-off
+     - C6 sign-off
    * - Static drop in the partition
      - 0.47% (limit 1.5%)
-     - C5 sign-off
+     - C6 sign-off
    * - Static drop in the top, VDD / VSS
      - 0.73% / 0.57% (limit 1.0%, estimates)
-     - C5 sign-off
+     - C6 sign-off
    * - Static drop of both levels added, VDD / VSS
      - 1.13% / 1.05% (limit 2.5%, estimates)
-     - C5 targets check
+     - C6 targets check
 
 Checks on the views
 -------------------
@@ -220,6 +220,10 @@ Checks on the views
    * - Netlists and SPEF
      - Each defines its own module or names its own design
 
-``make handoff-check-fault`` runs the check on a copy whose fast view is the slow one and passes only if the check fails on it. Both passed on the views of trial T3's databases (``HANDOFF PASS 17 views``). The sessions that wrote the func and bist SDC files report a worst setup slack of 10.5 ps and a worst hold slack of 10.8 ps, against 8.9 ps and 10.8 ps at sign-off. The sessions that wrote the Liberty views, without port drivers, report worst hold slacks of -5.9 ps at SS, -0.9 ps at TT and -0.2 ps at FF. Those sessions time the block without the input drivers of the SDC, so their figures are not sign-off figures, and the cause of the difference was not examined.
+``make handoff-check-fault`` runs the check on a copy whose fast view is the slow one and passes only if the check fails on it. Both passed on the views of C6's databases (``HANDOFF PASS 17 views``). The sessions that wrote the func and bist SDC files report a worst setup slack of 10.5 ps and a worst hold slack of 10.8 ps, against 8.9 ps and 10.8 ps at sign-off.
 
-These were not checked. The Liberty arcs were not compared with flat timing of the netlists, and they hold no power. Every arc through an SRAM rests on the SRAM models' single typical view, derated by 10% at every corner, so the Liberty views are estimates. The SRAM models have no layout, so their structures in the GDS are empty, and the chip must merge the memories' own layout. The platform has no metal density fill rules, so the GDS holds no metal fill. ``VDD`` and ``VSS`` appear in the Liberty views as inputs without arcs, as ``write_timing_model`` writes them. The LEF was not used to place or route the block in a chip, and the GDS of the top was checked for DRC on a sample of 141 of its 704 windows only, at sign-off.
+The sessions that wrote the Liberty views, without port drivers, report worst hold slacks of -5.9 ps at SS, -0.9 ps at TT and -0.2 ps at FF. The SS path was read in a session of its own on C6's databases. It runs from ``cfg_in_data[35]`` to ``u_agent.slot_data[0][35]``, whose clock arrives 58 ps after that of the reference register. With no driver the port switches at once, and with the SDC's ``BUFx4_ASAP7_75t_R`` on the port the same path has +26.2 ps. The chip's own driver and wire take the place of that buffer. At TT and FF the worst path is the same, and with the drivers the worst hold slacks are +18.0 and +10.8 ps, as at sign-off.
+
+The session that wrote the shift SDC reports a worst hold slack of -3.2 ps at FF, on the same path. That session loads all three corners, and the reference register that it writes into the file (``u_agent.cfg_out_data[23]``, nearest the mean arrival in that session) clocks 44 ps before the capture register at FF. Sign-off loads one corner a run and picks the reference register again in each, and gives +10.8 ps there. A chip that times the block in shift at FF with ``percheron_adf_shift.sdc`` will therefore see this path miss by 3.2 ps against a launch at the reference register with no delay. A register on the chip that is clocked with the reference register adds its own clock-to-output, at least 21 ps at FF, which covers the 3.2 ps.
+
+These were not checked. The Liberty arcs were not compared with flat timing of the netlists, and they hold no power. Every arc through an SRAM rests on the SRAM models' single typical view, derated by 10% at every corner, so the Liberty views are estimates. The SRAM models have no layout, so their structures in the GDS are empty, and the chip must merge the memories' own layout. The platform has no metal density fill rules, so the GDS holds no metal fill. ``VDD`` and ``VSS`` appear in the Liberty views as inputs without arcs, as ``write_timing_model`` writes them. The LEF was not used to place or route the block in a chip, and the GDS of the top was checked for DRC on samples of its windows only (see the release record, runs/release_1_0.rst).

@@ -70,14 +70,14 @@ Poll reads are executed at once, also while the BIST runs. To wait without polli
 
 For example, a single stuck bit at word 0x3C of bank 1 of table 1 (macro 5) reads as ``0000_0020_003C_005A``. When several macros fail on the same read, the lowest index is recorded as the first failure. While the run goes on, a poll may already show bit 3, the first failure and sticky bits together with bit 0.
 
-The interface manual limits the run to 5,200 cycles from the start, 4.9 us at 943 ps. The testbench (``test=bist``) measured 5,137 cycles from the acceptance of the start request to the first status read that showed done, with its status read queued behind a table-enable write. The BIST passed on the routed netlists, with the SRAM models, in the gate-level simulations of sign-off in the clean build C5: on the top's netlist with the partitions from RTL, and on the partition's netlist with the top from RTL (``final/test=bist`` and the fault runs ``bist_fault_action``, ``bist_fault_format`` and ``bist_fault_all``, each from four start states). Both simulations are without cell delays, and no simulation has held both routed netlists together.
+The interface manual limits the run to 5,200 cycles from the start, 4.9 us at 943 ps. The testbench (``test=bist``) measured 5,137 cycles from the acceptance of the start request to the first status read that showed done, with its status read queued behind a table-enable write. The BIST passed on the routed netlists, with the SRAM models, in the gate-level simulations of sign-off in run C6, the clean build of release 1.0: on the top's netlist with the partitions from RTL, and on the partition's netlist with the top from RTL (``final/test=bist`` and the fault runs ``bist_fault_action``, ``bist_fault_format`` and ``bist_fault_all``, each from four start states). Both simulations are without cell delays, and no simulation has held both routed netlists together.
 
 Scan
 ----
 
 Every flop is a scan flop (``SDFH`` of the kit, whose scan output is inverted), and every clock gate takes ``scan_en`` on its test enable, so the gated registers are clocked in shift. ``scan_en`` is active high: 1 shifts and 0 captures. Shift runs at 10 ns (100 MHz), and ``scan_en`` high also holds the chip enable and write enable of every SRAM low, so no macro is read or written during shift. The chains hold at most 250 flops each and never cross a partition edge. They are stitched by location after placement, so their order, lengths and inversions change with every layout.
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 9 belong to the top, and chain 10+7t+k is chain k of partition t. The lengths below come from ``scripts/scan_chains.py`` on the routed netlists of both levels of run C5, which traced all 38 chains (8,330 flops) and shifted them in simulation. A chain marked inverted returns at ``scan_out`` the complement of the bit that entered ``scan_in`` as many shift cycles earlier as it holds flops.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 9 belong to the top, and chain 10+7t+k is chain k of partition t. The lengths below come from ``scripts/scan_chains.py`` on the routed netlists of both levels of run C6, which traced all 38 chains (8,330 flops) and shifted them in simulation. A chain marked inverted returns at ``scan_out`` the complement of the bit that entered ``scan_in`` as many shift cycles earlier as it holds flops.
 
 .. list-table::
    :header-rows: 1
@@ -126,4 +126,4 @@ These patterns run at 943 ps with ``scan_en`` low:
 1. For each of the 20 macros, write and read back by configuration flits the words at address 0 and at each address with a single bit set, with all-zero and all-one data and with the two checkerboards, so that every address bit and every data bit is seen at both values.
 2. Enable the tables and send hits that toggle every bit of ``hit_action``, ``hit_line`` and ``hit_offset`` of every table, with format entries that select every size class, and compare ``op_data`` and ``hit_error`` with the expected values.
 
-The testbench runs them as ``test=patterns``, which passed in the same gate-level simulations of run C5.
+The testbench runs them as ``test=patterns``, which passed in the same gate-level simulations of run C6.

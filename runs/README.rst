@@ -356,6 +356,36 @@ Every run that decided something is listed here, with a short record beside it. 
      -
      -
      - `Partition clock alignment <flat_alignment.rst>`_
+   * - C6
+     - adf_table, release 1.0 (``make signoff``, 8 threads, commit 4279cb5, no change during the run)
+     - SIGNOFF PASS (in ``make signoff`` and with ``--release``)
+     - +22.3
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0 (sampled)
+     - 2,731 (23,786 cells)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - C6
+     - percheron_adf, same build
+     - SIGNOFF PASS (in ``make signoff`` and with ``--release``)
+     - +8.9
+     - 0
+     - +10.8 at FF, +25.5 at SS
+     - 0
+     - 0 (sampled)
+     - 1,755 (13,179 cells)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - C6 flat
+     - both levels flat in sta, C6's netlists and extractions
+     - flat timing
+     - +18.3
+     -
+     - +0.2 at FF (shift), +5.4 at FF (func)
+     -
+     -
+     -
+     - `Release 1.0 <release_1_0.rst>`_
 
 The record `Hit capture and SRAM input timing <capture_and_sram.rst>`_ covers review findings R10 and R11 on runs T4 and P1.
 

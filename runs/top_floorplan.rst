@@ -200,7 +200,7 @@ Four changes followed, each on a cause that C1 or R9 showed:
 
 .. image:: top_route.png
 
-The picture is the flow's ``6_route.png`` of the top of run C5 after its ECO (written by ``route_picture.tcl``), scaled to 900 pixels with ImageMagick's ``convert``. Until run C5 this place showed C1's top.
+The picture is the flow's ``6_route.png`` of the top of run C5 after its ECO (written by ``route_picture.tcl``), scaled to 900 pixels with ImageMagick's ``convert``. Run C6, the release build, wrote the same ``6_route.png`` byte for byte. Until run C5 this place showed C1's top.
 
 ECO rounds and port register moves (P11, R10, C1m)
 --------------------------------------------------

@@ -2,9 +2,9 @@
 
 Percheron-ADF is the action data fetch block of one match-action stage of a switch ASIC. Every cycle it takes a hit from each of four match units (action ID, line index, byte offset), reads the table's format entry and its 512-bit action line, rotates, masks and extracts the entry's fields, and returns them on a 1,024-bit operand bus seven cycles later, or raises a fetch error four cycles after the hit. It is built in ASAP7 for 943 ps (1.06 GHz) at the SS corner. Each of its four hardened table partitions (`adf_table`) holds four 256x128 action SRAMs, and the top (`percheron_adf`) holds the four 128x64 format SRAMs, the operand register, an in-band configuration agent and the memory BIST controller. It has full scan with clock gating.
 
-![Routed top level, run C5](runs/top_route.png)
+![Routed top level, run C6](runs/top_route.png)
 
-Both levels and the flat timing across them sign off. One `make signoff NUM_CORES=8` ran from a clean clone with build/ and HOME empty and ended with exit 0 (run C5, 9,582 s, started at 08:38:12 UTC from commit d46a01e). While it ran, the clone was fast-forwarded three times, each time before the stages that read the changed files: to 22f5d30 during the partition's routing (the top's clock stage), to ec03ce7 during the top's placement (the top's ECO), and to b86627f during the top's ECO (the top's row of runs/signoff.csv and signoff/pending). No partition input changed, so every stage ran with the flow of commit b86627f. The partition gave SIGNOFF PASS (28 checks, record compared) with exactly run C3's figures, and the top gave SIGNOFF PASS (30 checks, record compared). The project's own checks pass: the scan chains trace and shift (38 chains, 8,330 flops, longest 223), the four-state check on the RTL and on both routed netlists, the targets check (16 targets), and the flat timing of both levels in every mode at SS and FF. The flat timing had missed setup by 26.7 ps in C3, because the partitions' registers sat 57 ps after the top's mean arrival. The top's clock stage now places the partition pins by the partition's measured register arrival and holds its own tree back by the difference, and its ECO aligns them again on the extracted wires. The top's drop on VSS, 1.014% in C3, is 0.57% with extra M5 pairs in the channels. runs/flat_alignment.rst records the trials, and signoff/pending is empty. Release 1.0 is not yet declared, since the release asks for one `make signoff` from a clean checkout of the release commit with no fast-forward in between, and that run has not been made. The RTL is frozen at commit c1fa1ab.
+Release 1.0 is commit 4279cb5. Both levels and the flat timing across them sign off in run C6, one `make signoff NUM_CORES=8` in a fresh clone of that commit with build/ and HOME empty, which ran for 9,128 s and ended with exit 0. The partition gave SIGNOFF PASS (28 checks) and the top SIGNOFF PASS (30 checks), each with its record compared, and both passed again under the release bars (`signoff run --release`). The project's own checks pass: the scan chains trace and shift (38 chains, 8,330 flops, longest 223), the four-state check on the RTL and on both routed netlists, the targets check (16 targets), and the flat timing of both levels in every mode at SS and FF. `make handoff` wrote every hand-off view from C6's databases (HANDOFF PASS 17 views). C6 gave exactly the figures, netlists and layout of the earlier clean build C5. runs/release_1_0.rst records the release. The RTL is frozen at commit c1fa1ab.
 
 ## Documents
 
@@ -17,6 +17,7 @@ Both levels and the flat timing across them sign off. One `make signoff NUM_CORE
 | doc/integration.rst | The block as the chip sees it: views, outline, pins, clock, power, partition budgets |
 | doc/pins.rst | Pin order of each edge, generated from the routed top |
 | runs/README.rst | Table of runs with a record of each decisive one |
+| runs/release_1_0.rst | Release 1.0: the build, each check's result and the open items |
 
 ## Targets and results
 
@@ -24,27 +25,37 @@ Measured figures name the run (runs/README.rst) and the commit that gave them. T
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, setup at SS | 943 ps, WNS >= 0 | partition +22.3 ps; top +8.9 ps (routed, ECO, extracted); flat +18.3 ps in func and bist | C5 b86627f | met |
-| Hold at SS, TT and FF | >= 0 | partition +39.2 / +21.2 / +10.4 ps; top +25.5 / +18.0 / +10.8 ps; flat +18.9 ps at SS and +5.4 ps at FF (func), +0.2 ps at FF (shift) | C5 b86627f | met |
-| Port registers from the mean clock arrival | 47.2 ps at most | partition 34.9 ps; top 31.1 ps | C5 b86627f | met |
-| Slew, capacitance, fanout | within the Liberty and SDC limits | no pin over at either level | C5 b86627f | met |
-| Hit to operand latency | 8 cycles at most | 7 cycles | C5 (bench) | met |
-| Lookup rate | 1 per table per cycle | 1.0 | C5 (bench workload) | met |
-| BIST cycles | 12,000 at most | 5,137 | C5 (bench) | met |
-| BIST on the routed netlist | passes | passes at both levels (gate-level bench) | C5 b86627f | met |
-| Cells per partition | about 24,000 planned | 23,173 synthesized, 23,786 placed and routed | C5 | met |
-| Die area | 67,437.5 um2 at most | 67,437 um2 (317.5 x 212.4 um) | C5 b86627f | met |
-| Utilization, flat | 53% at RTL freeze | 53.8% placed | C5 b86627f | met |
-| Channels between partitions | 10 um at most | 9.954, 4.818 and 9.954 um; edge slots 9.960 and 9.972 um | C5 b86627f | met |
-| Scan chains | 250 flops at most, none across a partition | 38 chains (10 top, 7 in each partition), 8,330 flops, longest 223, all shift in the gate-level simulation | C5 b86627f | met |
-| SLVT share | 25% of cells at most | 1.7% over both levels | C5 b86627f | met |
-| Static IR drop | 2.5% per rail (1.5% partition, 1.0% top) | partition 0.47%; top 0.73% VDD, 0.57% VSS; summed 1.13% VDD and 1.05% VSS (estimated macro power) | C5 b86627f | met |
-| DRC | no class of error beyond a stock block's | none at either level (the top's deck on 141 of its 704 windows) | C5 b86627f | met |
-| LVS | layout matches | passes at both levels | C5 b86627f | met |
-| Bench coverage | 90% lines and branches | partition 100% and 100%, top 100% and 99.5% | C5 | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 80%, top 100% and 100% | C5 | met |
+| Clock, setup at SS | 943 ps, WNS >= 0 | partition +22.3 ps; top +8.9 ps (routed, ECO, extracted); flat +18.3 ps in func and bist | C6 4279cb5 | met |
+| Hold at SS, TT and FF | >= 0 | partition +39.2 / +21.2 / +10.4 ps; top +25.5 / +18.0 / +10.8 ps; flat +18.9 ps at SS and +5.4 ps at FF (func), +0.2 ps at FF (shift) | C6 4279cb5 | met |
+| Port registers from the mean clock arrival | 47.2 ps at most | partition 34.9 ps; top 31.1 ps | C6 4279cb5 | met |
+| Slew, capacitance, fanout | within the Liberty and SDC limits | no pin over at either level | C6 4279cb5 | met |
+| Hit to operand latency | 8 cycles at most | 7 cycles | C6 (bench) | met |
+| Lookup rate | 1 per table per cycle | 1.0 | C6 (bench workload) | met |
+| BIST cycles | 12,000 at most | 5,137 | C6 (bench) | met |
+| BIST on the routed netlist | passes | passes at both levels (gate-level bench) | C6 4279cb5 | met |
+| Cells per partition | about 24,000 planned | 23,173 synthesized, 23,786 placed and routed | C6 | met |
+| Die area | 67,437.5 um2 at most | 67,437 um2 (317.5 x 212.4 um) | C6 4279cb5 | met |
+| Utilization, flat | 53% at RTL freeze | 53.8% placed | C6 4279cb5 | met |
+| Channels between partitions | 10 um at most | 9.954, 4.818 and 9.954 um; edge slots 9.960 and 9.972 um | C6 4279cb5 | met |
+| Scan chains | 250 flops at most, none across a partition | 38 chains (10 top, 7 in each partition), 8,330 flops, longest 223, all shift in the gate-level simulation | C6 4279cb5 | met |
+| SLVT share | 25% of cells at most | 1.7% over both levels | C6 4279cb5 | met |
+| Static IR drop | 2.5% per rail (1.5% partition, 1.0% top) | partition 0.47%; top 0.73% VDD, 0.57% VSS; summed 1.13% VDD and 1.05% VSS (estimated macro power) | C6 4279cb5 | met |
+| DRC | no class of error beyond a stock block's | none at either level (the deck on 442 of the top's 704 windows and 69 of the partition's 126, in nine draws) | C6 4279cb5 | met |
+| LVS | layout matches | passes at both levels | C6 4279cb5 | met |
+| Bench coverage | 90% lines and branches | partition 100% and 100%, top 100% and 99.5% | C6 | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 80%, top 100% and 100% | C6 | met |
 
-signoff/pending is empty. The four-state reset check passed on the RTL and on the routed netlists of C5, and the targets check passed all 16 targets on C5. The flat hold in shift at FF, +0.2 ps, is met by less than one buffer's delay.
+## Closed and open
+
+Closed: every target in the table above, the sign-off of both levels and the flat timing across them, BIST on the routed netlists, and the hand-off (views from `make handoff`, doc/integration.rst, doc/test.rst and doc/pins.rst). signoff/pending is empty.
+
+Open, as the release record lists them:
+
+- The DRC deck has run on 442 of the top's 704 windows and on 69 of the partition's 126 (nine draws each), never on the whole die.
+- The flat hold in shift at FF is +0.2 ps, less than one buffer's delay.
+- The Liberty views rest on the SRAM models' typical-only timing and are estimates, and their arcs were not compared with flat timing.
+- No simulation has held both routed netlists together with cell and wire delays.
+- The mutants that survive are argued by reading in doc/verification.rst, not tested.
 
 ## Building and testing
 
