@@ -49,11 +49,12 @@ Measured figures name the run (runs/README.rst) and the commit that gave them. T
 
 Closed: every target in the table above, the sign-off of both levels and the flat timing across them, BIST on the routed netlists, and the hand-off (views from `make handoff`, doc/integration.rst, doc/test.rst and doc/pins.rst). signoff/pending is empty.
 
-Open, as the release record lists them:
+Open (runs/release_1_0.rst lists every open item):
 
 - The DRC deck has run on 442 of the top's 704 windows and on 69 of the partition's 126 (nine draws each), never on the whole die.
 - The flat hold in shift at FF is +0.2 ps, less than one buffer's delay.
 - The Liberty views rest on the SRAM models' typical-only timing and are estimates, and their arcs were not compared with flat timing.
+- The hand-off shift SDC keeps one reference register for every corner, and with it `cfg_in_data[35]` misses hold at FF by 3.2 ps against a launch with no delay (doc/integration.rst, Checks on the views).
 - No simulation has held both routed netlists together with cell and wire delays.
 - The mutants that survive are argued by reading in doc/verification.rst, not tested.
 
