@@ -8,7 +8,7 @@ TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 SIGNOFF_CHECKS = build/signoff_checks
 SCAN_REPORT = build/scan/report.txt
 FAULTS = build/faults
-FLAT_STA = sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
+FLAT_STA = CLOCK_GATE_VIEWS=$(CLOCK_GATE_VIEWS) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
 
 .PHONY: signoff xcheck xcheck-netlist scan-chains flat-timing floorplan-targets signoff-targets
 .PHONY: signoff-faults xcheck-fault scan-chains-fault flat-timing-fault signoff-targets-fault
@@ -18,7 +18,7 @@ signoff: table top
 	status=0; \
 	$(SIGNOFF) run -j $(NUM_CORES) signoff/adf_table.toml || status=1; \
 	$(SIGNOFF) run -j $(NUM_CORES) signoff/percheron_adf.toml || status=1; \
-	for check in xcheck xcheck-netlist scan-chains flat-timing signoff-targets; do \
+	for check in xcheck xcheck-netlist joined-sim scan-chains flat-timing signoff-targets; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -36,8 +36,15 @@ scan-chains:
 	python3 scripts/scan_chains.py $(TABLE_SCAN_NETLIST) --top $(TOP_SCAN_NETLIST) \
 	  --out build/scan --report $(SCAN_REPORT)
 
+# the kit's SEQ libraries with the clock gate arcs that the timer can read in shift
+CLOCK_GATE_VIEWS = build/liberty
+
+.PHONY: clock-gate-views
+clock-gate-views:
+	scripts/clock_gate_views.sh $(CLOCK_GATE_VIEWS)
+
 # flat timing, one mode and corner a session
-flat-timing:
+flat-timing: clock-gate-views
 	@mkdir -p build/flat_timing
 	@rm -f build/flat_timing/slack.txt
 	status=0; \
@@ -66,8 +73,19 @@ signoff-targets: floorplan-targets
 	python3 scripts/signoff_targets.py --table-run $(TABLE_RUN) --top-run $(TOP_RUN) \
 	  --checks $(SIGNOFF_CHECKS) --scan $(SCAN_REPORT)
 
+# the bench on both routed netlists joined, at zero delay, from sign-off's four register starts
+JOINED_OUT = build/joined_sim
+JOINED_TOP_NETLIST = $(TOP_RUN)/layout/final.v
+JOINED_TABLE_NETLIST = $(TABLE_RUN)/layout/final.v
+JOINED_SIM = python3 scripts/joined_sim.py --jobs $(NUM_CORES) --table $(JOINED_TABLE_NETLIST)
+
+.PHONY: joined-sim joined-sim-fault
+
+joined-sim:
+	$(JOINED_SIM) --top $(JOINED_TOP_NETLIST) --out $(JOINED_OUT)
+
 # each check must reject its bad input with the expected message
-signoff-faults: xcheck-fault scan-chains-fault flat-timing-fault signoff-targets-fault
+signoff-faults: xcheck-fault joined-sim-fault scan-chains-fault flat-timing-fault signoff-targets-fault
 
 xcheck-fault:
 	rm -rf $(FAULTS)/lost_reset
@@ -83,7 +101,7 @@ scan-chains-fault:
 	! python3 scripts/scan_chains.py $(FAULTS)/crossed_links.v --out $(FAULTS)/crossed_links > $(FAULTS)/crossed_links.log 2>&1
 	grep -q "scan_out\[0\] is fed from scan_in\[1\]" $(FAULTS)/crossed_links.log
 
-flat-timing-fault:
+flat-timing-fault: clock-gate-views
 	@mkdir -p $(FAULTS)
 	rm -f $(FAULTS)/slow_cells.txt
 	! SIGNOFF_MODE=func SIGNOFF_CORNER=SS SDC=tests/cases/slow_cells.sdc TABLE_OUT=$(TABLE_RUN) TOP_OUT=$(TOP_RUN) \
@@ -95,3 +113,16 @@ signoff-targets-fault: floorplan-targets
 	! python3 scripts/signoff_targets.py --table-run $(FAULTS)/all_slvt --top-run $(TOP_RUN) \
 	  --checks $(SIGNOFF_CHECKS) --scan $(SCAN_REPORT) > $(FAULTS)/all_slvt.log 2>&1
 	grep -q "^SLVT share of the cells .* FAIL$$" $(FAULTS)/all_slvt.log
+
+# one bit of u_table2's slice data inverted, and bank 0's BIST fail flag of u_table1 held low
+joined-sim-fault:
+	@mkdir -p $(FAULTS)
+	python3 tests/cases/partition_output.py $(JOINED_TOP_NETLIST) $(FAULTS)/flipped_slice.v u_table2 slice_data 0 invert
+	! $(JOINED_SIM) --top $(FAULTS)/flipped_slice.v --out $(FAULTS)/flipped_slice --runs +test=workload \
+	  --starts seed1 > $(FAULTS)/flipped_slice.log 2>&1
+	grep -q "^test=workload  *seed1  *FAIL .*BENCH FAIL cycle [0-9]*: table 2 hit of cycle .*: slice [0-9a-f]*, expected" \
+	  $(FAULTS)/flipped_slice.log
+	python3 tests/cases/partition_output.py $(JOINED_TOP_NETLIST) $(FAULTS)/low_bist_fail.v u_table1 bist_fail 0 low
+	! $(JOINED_SIM) --top $(FAULTS)/low_bist_fail.v --out $(FAULTS)/low_bist_fail --runs +test=bist_fault_all \
+	  --starts seed1 > $(FAULTS)/low_bist_fail.log 2>&1
+	grep -q "^test=bist_fault_all  *seed1  *FAIL .*BENCH FAIL cycle [0-9]*: read data flit 0: " $(FAULTS)/low_bist_fail.log
