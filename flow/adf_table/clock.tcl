@@ -5,9 +5,7 @@ set block [ord::get_db_block]
 set build [file normalize $::env(WORK_HOME)]
 
 # propagated clocks, and the measuring procedures that come with the SDC
-set ::clock_tree_built 1
-read_sdc $::env(ADF_SDC_FILE)
-estimate_parasitics -placement
+time_built_tree $::env(ADF_SDC_FILE)
 
 # tree nets
 # every net from the clock port through buffers and inverters short of the clock gates,

@@ -48,6 +48,24 @@ proc eco_read_extraction {spef} {
   }
 }
 
+# routed database and its extraction, with the clocks as built
+proc eco_load {sdc} {
+  load_design 6_final.odb 6_final.sdc
+  eco_read_extraction $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+}
+
+# checks and the database of the round, for the final report and the swaps
+proc eco_write {} {
+  check_macros
+  check_supplies
+  check_constraints
+  file mkdir $::env(ECO_RESULTS)
+  write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+}
+
 # An ECO round on the routed database with the extracted wires read, in three steps: eco_begin
 # opens the incremental global route, eco_repair repairs, and eco_finish legalizes, routes and
 # fills. Every cell that is already placed and keeps its master stays

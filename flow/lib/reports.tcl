@@ -1,4 +1,70 @@
 source [file join [file dirname [info script]] floorplan.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+# A stage report times func and bist, so scan_en stays low from open_stage_report until the
+# level's report_stage takes the case off again.
+proc open_stage_report {file stage} {
+  set_case_analysis 0 [get_ports scan_en]
+  set out [open $file w]
+
+  puts $out "$stage, func mode (ps)"
+  puts $out [format "%-6s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner {slow fast} {
+    puts $out [format "%-6s %10.1f %10.1f %10.1f %10.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  return $out
+}
+
+# standard cells with their area in um2, SLVT cells and hold buffers by name
+proc stage_cells {hold_pattern} {
+  set cells 0
+  set area 0.0
+  set slvt 0
+  set hold 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[regexp $hold_pattern [$inst getName]]} {
+      incr hold
+    }
+  }
+  return [list $cells $area $slvt $hold]
+}
+
+proc close_stage_report {out file} {
+  close $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -group_path_count 5 -format end >> $file
+  report_checks -path_delay min -group_path_count 5 -format end >> $file
+}
+
+# Each corner reads the extracted wires on its own, since one read_spef for both leaves the
+# fast corner a few ps off. They come before the SDC, which picks its reference register on
+# them.
+proc report_routed {sdc} {
+  set build [file normalize $::env(WORK_HOME)]
+  set ::env(SIGNOFF_MODE) func
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  if {$::env(FLOW_VARIANT) eq "eco"} {
+    report_stage $build/eco_report.txt "eco on the routed database"
+  } else {
+    report_stage $build/route_report.txt "detailed route"
+  }
+}
 
 proc report_placed_timing {file} {
   report_worst_slack -max > $file

@@ -6,11 +6,7 @@ set block [ord::get_db_block]
 set build [file normalize $::env(WORK_HOME)]
 
 # budgets
-# The port delays count from the mean clock arrival, which exists only once the tree is
-# built, so the SDC is read again before the repair that SKIP_CTS_REPAIR_TIMING held back.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-estimate_parasitics -placement
+time_built_tree $::env(TOP_SDC)
 
 # tree nets
 # Every net from the clock port through the tree's buffers and inverters, short of the clock

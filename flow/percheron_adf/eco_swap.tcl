@@ -4,10 +4,7 @@ source $::env(FLOW_LIB_DIR)/eco.tcl
 source [file join [file dirname [info script]] stage_report.tcl]
 
 # the final database of the ECO with the extraction of its final report
-load_design 6_final.odb 6_final.sdc
-eco_read_extraction $::env(RESULTS_DIR)/6_final.spef
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+eco_load $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # A port register more than 40 ps behind the mean after the round's extraction gets the SLVT

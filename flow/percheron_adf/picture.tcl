@@ -1,15 +1,17 @@
-gui::clear_highlights -1
-gui::clear_selections
-gui::fit
+proc save_picture {name} {
+  gui::clear_highlights -1
+  gui::clear_selections
+  gui::fit
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
 
-save_image -resolution 0.1 $::env(REPORTS_DIR)/3_place.png
+  save_image -resolution 0.1 $::env(REPORTS_DIR)/$name
+}

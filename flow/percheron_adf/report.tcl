@@ -59,4 +59,4 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $file
 report_checks -path_delay min -group_path_count 5 -format end >> $file
 
-gui::show "source [file join [file dirname [info script]] picture.tcl]" false
+gui::show "source [file join [file dirname [info script]] picture.tcl]; save_picture 3_place.png" false

@@ -1,9 +1,9 @@
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
+source $::env(FLOW_LIB_DIR)/scan.tcl
 
 set block [ord::get_db_block]
 set chains $::env(TOP_CHAINS)
 set max_length 250
-set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # partition row
 set row_south inf
@@ -66,64 +66,11 @@ proc pin_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# stitching
-# Every link runs from QN to SI, so the chain inverts at each flop. A buffer beside each
-# pin joins scan_in to the first flop and the last flop to scan_out, whose tie cell goes.
-set out [open [file normalize $::env(WORK_HOME)]/scan_chains.txt w]
-puts $out "# chain position flop inverted"
-puts $out "# inverted 1: the flop holds the complement of the bit shifted in at scan_in."
-puts $out "# scan_out gives the complement of the last flop, since every link is QN to SI."
+set notes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set order [lindex $orders $chain]
-  set input [$block findNet "scan_in\[$chain\]"]
-  set output [$block findNet "scan_out\[$chain\]"]
-  if {$input eq "NULL" || $output eq "NULL"} {
-    error "no net on scan_in\[$chain\] or scan_out\[$chain\]"
-  }
-
-  foreach iterm [$output getITerms] {
-    set tie [$iterm getInst]
-    if {![string match TIELO* [[$tie getMaster] getName]]} {
-      error "scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
-    }
-    odb::dbInst_destroy $tie
-  }
-  if {[llength [$input getITerms]]} {
-    error "scan_in\[$chain\] already has a load"
-  }
-
-  set first [lindex $order 0]
-  set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
-  set in_net [odb::dbNet_create $block "scan_in_net_$chain"]
-  [$in_buffer findITerm A] connect $input
-  [$in_buffer findITerm Y] connect $in_net
-  [$first findITerm SI] disconnect
-  [$first findITerm SI] connect $in_net
-  $in_buffer setLocation {*}[pin_location "scan_in\[$chain\]"]
-  $in_buffer setPlacementStatus PLACED
-
-  set previous $first
-  foreach flop [lrange $order 1 end] {
-    [$flop findITerm SI] disconnect
-    [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
-    set previous $flop
-  }
-
-  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
-  [$out_buffer findITerm A] connect [[$previous findITerm QN] getNet]
-  [$out_buffer findITerm Y] connect $output
-  $out_buffer setLocation {*}[pin_location "scan_out\[$chain\]"]
-  $out_buffer setPlacementStatus PLACED
-
-  set strip [expr {$chain < $south_chains ? "south" : "north"}]
-  puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order] flops, $strip strip"
-  set position 0
-  foreach flop $order {
-    puts $out "$chain $position [string map {\\ {}} [$flop getName]] [expr {$position % 2}]"
-    incr position
-  }
+  lappend notes [expr {$chain < $south_chains ? ", south strip" : ", north strip"}]
 }
-close $out
+stitch_scan_chains $orders pin_location $notes
 
 puts "scan chains: $count flops of the top in $chains chains ($south_chains in the south strip),\
  at most $longest a chain"

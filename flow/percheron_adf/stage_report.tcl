@@ -1,22 +1,6 @@
-source $::env(FLOW_LIB_DIR)/floorplan.tcl
+source $::env(FLOW_LIB_DIR)/reports.tcl
 
 set ::macro_masters {adf_table fakeregfile_128x64}
-
-# rising clock arrival at a pin in ps, midway between early and late, as the port budgets
-# count it
-proc clock_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [sta::time_sta_ui [dict get $times clk $corner]]
-}
-
-proc mean_arrival {pins corner} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin $corner]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # clock pins of the top's own registers, without macros and clock gates
 proc register_clock_pins {} {
@@ -163,38 +147,10 @@ proc partition_lateness {} {
   return $late
 }
 
-# timing, cells and clock figures of a stage, with scan_en held low as in func and bist
+# timing, cells and clock figures of a stage
 proc report_stage {file stage} {
-  set scan_en [get_ports scan_en]
-  set_case_analysis 0 $scan_en
-  set out [open $file w]
-
-  puts $out "$stage, func mode (ps)"
-  puts $out [format "%-6s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  foreach corner {slow fast} {
-    puts $out [format "%-6s %10.1f %10.1f %10.1f %10.1f" $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-
-  set cells 0
-  set area 0.0
-  set slvt 0
-  set hold 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      continue
-    }
-    incr cells
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-    if {[string match hold* [$inst getName]]} {
-      incr hold
-    }
-  }
+  set out [open_stage_report $file $stage]
+  lassign [stage_cells {^hold}] cells area slvt hold
   puts $out ""
   puts $out [format "cells %d (%.0f um2), SLVT %d (%.1f %%), hold buffers %d" $cells $area $slvt \
     [expr {100.0 * $slvt / $cells}] $hold]
@@ -243,13 +199,10 @@ proc report_stage {file stage} {
     set out [open $file a]
   }
 
-  close $out
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  report_checks -path_delay max -group_path_count 5 -format end >> $file
-  report_checks -path_delay min -group_path_count 5 -format end >> $file
+  close_stage_report $out $file
   report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 >> $file
   report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 >> $file
-  unset_case_analysis $scan_en
+  unset_case_analysis [get_ports scan_en]
 }

@@ -121,7 +121,7 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.done FORCE
 	$(call hash_inputs,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
 	  $(call top_setting,TOP_SDC) $(call top_setting,TABLE_GDS) $(TOP_FLOW)/config.mk \
-	  $(addprefix $(TOP_FLOW)/,final.tcl route_report.tcl route_picture.tcl stage_report.tcl) \
+	  $(addprefix $(TOP_FLOW)/,final.tcl route_report.tcl picture.tcl stage_report.tcl) \
 	  $(FLOW_LIBRARY),$(TOP_DONT_USE))
 
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.hash
@@ -136,7 +136,7 @@ $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/final.done FORCE
 	$(call hash_inputs,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 	  $(call top_setting,TOP_SDC) $(TOP_TABLE_INPUTS) $(call top_setting,TABLE_GDS) \
 	  $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,eco.tcl eco_swap.tcl route_setup.tcl final.tcl \
-	  route_report.tcl route_picture.tcl stage_report.tcl) $(FLOW_LIBRARY) $(ECO_LIBRARY),$(TOP_DONT_USE))
+	  route_report.tcl picture.tcl stage_report.tcl) $(FLOW_LIBRARY) $(ECO_LIBRARY),$(TOP_DONT_USE))
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.hash
 	rm -rf $(TOP_FINAL)
