@@ -20,6 +20,9 @@ Running
    * - ``xcheck-netlist``
      - The same check on the final netlists
      - ``layout/final.v`` of both sign-off runs
+   * - ``joined-sim``
+     - Bench on both routed netlists together, at zero delay
+     - ``layout/final.v`` of both sign-off runs, ``tb/``
    * - ``scan-chains``
      - Scan chain trace and shift simulation
      - ``6_final.v`` of both flow results
@@ -53,6 +56,31 @@ The testbench holds ``rst_n`` low for 9 cycles, the minimum reset of the Percher
      - From the first cycle with ``cfg_out_valid`` high
 
 ``cfg_out_head`` holds its value and is undefined after power-up until the first flit leaves (interface manual, section Reset), so it is judged only from then on. The run must also send at least one flit out, or the check fails. An X or Z on a judged output is printed with its cycle (``cycle 1: cfg_out_valid is unknown``), and the run ends with ``XCHECK PASS`` or ``XCHECK FAIL``.
+
+Joined netlist simulation
+-------------------------
+
+``scripts/joined_sim.py`` runs the project's testbench (``tb/percheron_adf_tb.sv``) on the top's final netlist with the partition's final netlist as the module of ``u_table0`` to ``u_table3``, at zero delay. The gate-level runs of the sign-off take one level as a netlist and the other from RTL, so this is the functional run of both routed netlists together. The bench is built by Verilator (``--binary --timing``) from the bench files of ``design.json``, the SRAM and clock gate models of ``tb/models`` and the kit's cell models. Every SLVT and LVT cell is simulated by its RVT model, and cells without pins are dropped, as in the four-state check.
+
+Two more changes are made to the simulation copies. The kit's flops are built on the table ``altos_dff``, and in Verilator such a flop takes the new value of the flop ahead of it on the same clock edge, so the table is replaced by an edge-triggered register. The check fails when a cell of either netlist still holds a table. The partition's SRAM instances ``u_bank<b>/u_macro`` are renamed ``u_bank<b>.u_macro``, because the bench places its SRAM faults by the scope ``u_table<t>.u_bank<b>.``.
+
+Every run of the bench in ``design.json`` is made from each of the four register starts of the sign-off's gate-level runs. A random start also fills the SRAM models and the bench's uninitialised variables and reseeds ``$urandom``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Runtime options
+   * - ``seed1``, ``seed2``, ``seed3``
+     - ``+verilator+rand+reset+2 +verilator+seed+N``
+   * - ``ones``
+     - ``+verilator+rand+reset+1 +verilator+seed+1``
+
+A run passes when it exits with status 0, its last line is ``BENCH PASS`` and it prints no ``BENCH FAIL``, ``%Error`` or failed assertion. A run that has not ended after 300 s fails. The same target builds the RTL bench and runs each test once from reset. Every ``FIGURE`` line of a netlist run must equal that of the RTL run, which covers ``lookup_rate`` and ``hit_latency_cycles`` of the workload and ``bist_cycles`` of the BIST run. The script prints one line per run and ends with ``JOINED PASS`` or ``JOINED FAIL``. Runs are made ``NUM_CORES`` at a time.
+
+``make joined-sim`` writes to ``build/joined_sim``. ``JOINED_OUT`` names another folder, and ``JOINED_TOP_NETLIST`` and ``JOINED_TABLE_NETLIST`` other netlists (by default ``layout/final.v`` of the two sign-off runs). On the netlists of run C6 with 4 threads, the netlist bench built in 103 to 109 s, the 48 runs took 14 s (2.3 s the longest), and the target took 131 to 135 s. The largest process used 1.2 GB, and the build's four compilers together about 8 GB.
+
+The simulation is two-state and has no delays, so it shows neither unknown values nor timing. The four-state check covers the first, and the flat timing the second.
 
 Scan chains
 -----------
@@ -95,7 +123,9 @@ Flat timing
      - Kit cells at FF (RVT, LVT, SLVT), SRAM views
      - ``parasitics/FF.spef``
 
-The modes are ``func``, ``bist`` and ``shift``. The action SRAMs are derated by 10% early and late in the session, as the partition SDC does, since the top SDC does not name them.
+The modes are ``func``, ``bist`` and ``shift``. The action SRAMs are derated by 10% early and late in the session, as the partition SDC does, since the top SDC does not name them. The reading of both levels lies in ``scripts/flat_read.tcl``, which the hand-off's Liberty sessions and the comparison of the views source too.
+
+The SEQ libraries are read from copies that ``make clock-gate-views`` writes into ``build/liberty`` (``scripts/clock_gate_views.sh``). The kit's clock gates give their falling arc from ``CLK`` to ``GCLK`` the condition ``(ENA) + (!ENA * SE)``, and with it OpenSTA passes no rising edge through a gate that ``scan_en`` holds open, so in shift the registers behind the gates were timed wrongly. The copies drop that condition from the arc alone. Release 1.0 read the kit's own files and gave +0.2 ps of hold in shift at FF, which came from that reading. With the copies the shift mode gives the func mode's hold at FF.
 
 A SPEF of a flat layout whose names hold a slash is written with the divider ``|``. Such a file is read from a copy with the divider ``/`` and every slash escaped, because ``read_spef -path`` misses the names of the original.
 
@@ -159,6 +189,12 @@ Bad inputs
    * - ``xcheck-fault``
      - ``tests/cases/lost_reset.patch`` removes the reset of ``cfg_out_valid`` from a copy of the RTL
      - ``cfg_out_valid is unknown``
+   * - ``joined-sim-fault``
+     - ``tests/cases/partition_output.py`` inverts ``slice_data[0]`` of ``u_table2`` where the top netlist takes it (workload run)
+     - ``test=workload seed1 FAIL`` with ``table 2 hit of cycle ...: slice ..., expected``
+   * - ``joined-sim-fault``
+     - The same script holds ``bist_fail[0]`` of ``u_table1`` at 0 (``bist_fault_all`` run, which has a fault in every SRAM)
+     - ``test=bist_fault_all seed1 FAIL`` with ``read data flit 0:``
    * - ``scan-chains-fault``
      - ``tests/cases/cross_links.py`` swaps the scan inputs of the middle flops of partition chains 0 and 1
      - ``scan_out[0] is fed from scan_in[1]``
