@@ -19,7 +19,9 @@ foreach corner {SS TT FF} {
   lappend views percheron_adf_$corner.lib percheron_adf_$corner.spef adf_table_$corner.spef
 }
 foreach mode {func bist shift} {
-  lappend views percheron_adf_$mode.sdc
+  foreach corner {SS TT FF} {
+    lappend views percheron_adf_${mode}_$corner.sdc
+  }
 }
 foreach name $views {
   if {![file exists $directory/$name] || [file size $directory/$name] == 0} {
@@ -116,9 +118,10 @@ foreach corner {SS TT FF} {
   }
   dict set latencies $corner $latency
   read_liberty $directory/$name
+  # the flat netlists that the views are written from have no supply pins
   set lib_pins [lmap {match pin} [regexp -all -inline {\n\s*pin\("([^"]+)"\)} $text] {set pin}]
-  if {[lsort $lib_pins] ne [lsort [concat $lef_pins $supplies]]} {
-    fault "$name and percheron_adf.lef name different pins"
+  if {[lsort $lib_pins] ne [lsort $lef_pins]} {
+    fault "$name and percheron_adf.lef name different signal pins"
   }
   puts "$name: [llength $lib_pins] pins, clock tree latency $latency ps"
 }
@@ -129,13 +132,17 @@ foreach {slow fast} {SS TT TT FF} {
 }
 
 # constraints
+# Their slacks are compared with sign-off's by check_sdc.tcl, one session a file.
 foreach {mode period scan} {func 943.0000 0 bist 943.0000 0 shift 10000.0000 1} {
-  set text [contents percheron_adf_$mode.sdc]
-  if {![regexp "create_clock -name clk -period $period \\\[get_ports \\{clk\\}\\\]" $text]} {
-    fault "percheron_adf_$mode.sdc does not clock clk at $period ps"
-  }
-  if {![regexp "set_case_analysis $scan \\\[get_ports \\{scan_en\\}\\\]" $text]} {
-    fault "percheron_adf_$mode.sdc does not hold scan_en at $scan"
+  foreach corner {SS TT FF} {
+    set name percheron_adf_${mode}_$corner.sdc
+    set text [contents $name]
+    if {![regexp "create_clock -name clk -period $period \\\[get_ports \\{clk\\}\\\]" $text]} {
+      fault "$name does not clock clk at $period ps"
+    }
+    if {![regexp "set_case_analysis $scan \\\[get_ports \\{scan_en\\}\\\]" $text]} {
+      fault "$name does not hold scan_en at $scan"
+    }
   }
 }
 
@@ -158,6 +165,30 @@ foreach corner {SS TT FF} {
     }
   }
 }
+
+# the top that sign-off timed
+# The SDC files are timed on the layout and extraction of sign-off's run, so the netlist and
+# SPEF of the views must be those. The flow's SPEF names a few cells by their masters before
+# the ECO's Vt swaps, which leave the wires alike, so the masters (*D) and the date are left out.
+set run $::env(HANDOFF_SIGNOFF)
+foreach {name timed} [list percheron_adf.v $run/layout/final.v percheron_adf_SS.spef $run/parasitics/SS.spef \
+  percheron_adf_TT.spef $run/parasitics/TT.spef percheron_adf_FF.spef $run/parasitics/FF.spef] {
+  set file [open $timed]
+  fconfigure $file -translation binary
+  set text [read $file]
+  close $file
+  set ours [contents $name]
+  if {[string match *.spef $name]} {
+    foreach side {ours text} {
+      regsub -all -line {^\*DATE .*$} [set $side] {} $side
+      regsub -all -line {^(\*I .*) \*D \S+$} [set $side] {\1} $side
+    }
+  }
+  if {$ours ne $text} {
+    fault "$name is not the one sign-off timed ($timed)"
+  }
+}
+unset ours text
 
 if {[llength $faults]} {
   error "HANDOFF FAIL: [llength $faults] faults"

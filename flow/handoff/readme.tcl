@@ -44,19 +44,22 @@ foreach {name contents} [list \
   adf_table.v "netlist of the partition" \
   "percheron_adf_{SS,TT,FF}.spef" "parasitics of the top" \
   "adf_table_{SS,TT,FF}.spef" "parasitics of the partition, read once for each of u_table0 to u_table3" \
-  "percheron_adf_{func,bist,shift}.sdc" "constraints of each mode, written from flow/sdc/percheron_adf.sdc on the routed top"] {
-  lappend text [format "  %-36s %s" $name $contents]
+  "percheron_adf_{func,bist,shift}_{SS,TT,FF}.sdc" "constraints of each mode at each corner, written from flow/sdc/percheron_adf.sdc on the routed top with that corner alone loaded"] {
+  lappend text [format "  %-48s %s" $name $contents]
 }
 lappend text ""
 
 lappend text "Notes"
 foreach note {
-  "ESTIMATE: the Liberty views rest on the SRAM models' single typical timing view (fakeram_256x128 and fakeregfile_128x64), which every corner reads with a 10% derate, so every arc through an SRAM is an estimate."
+  "ESTIMATE: the Liberty views rest on the SRAM models' single typical timing view (fakeram_256x128 and fakeregfile_128x64), so every arc through an SRAM is an estimate."
+  "The Liberty views are written from the flat netlists of both levels with their SPEF, so their clock tree paths end at the registers of both levels. They carry no on-chip variation derate, since write_timing_model sets the session's derates aside, and the chip must derate them itself (integration notes, Views against flat timing)."
   "The Liberty views are written without port drivers, one corner a session. Inputs see the slew of the chip's own driver, and the clock latency inside the block is part of every arc. VDD and VSS appear in them as inputs without arcs."
   "The platform has no metal density fill rules, so the GDS holds no metal fill."
   "The SRAM models have no layout, so their structures in the GDS are empty and must be replaced by the memories' own layout."
   "The platform's extraction rules hold a single RC corner, so the SPEF of each corner is the flow's 6_final.spef of its level."
-  "The port delays of the SDC refer to the clock pin of the register nearest the mean clock arrival (-reference_pin), as in sign-off, so the SDC is read with this netlist and propagated clocks."
+  "The top's SPEF has the wires of sign-off's own extraction, but names a few cells (*D) by their masters before the ECO's last Vt swaps. The netlist gives the cells that were timed."
+  "The port delays of each SDC file refer to the clock pin of the register nearest the mean clock arrival at its own corner (-reference_pin), the register that sign-off picks there. The register differs between corners, so each file is read with this netlist and propagated clocks at its own corner only."
+  "The SDC files were written and timed with copies of the kit's SEQ libraries whose clock gates (ICGx*) lack the condition (ENA) + (!ENA * SE) on the falling CLK to GCLK arc (scripts/clock_gate_views.sh). With the kit's files as shipped, a gate that scan_en holds open passes no rising edge, so shift timing at the chip needs the same change."
 } {
   lappend text "  $note"
 }

@@ -1,19 +1,33 @@
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set cells [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+set view [dict get {SS slow TT typical FF fast} $corner]
 
-# every corner of sign-off, so that the port delays refer to the same register
-source $::env(PLATFORM_TCL)
-define_corners SS TT FF
-set views {SS slow TT typical FF fast}
-foreach {corner cells} {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} {
-  foreach lib [concat $::env($cells) $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-    $::env(HANDOFF_TABLE_VIEWS)/adf_table_[dict get $views $corner].lib] {
-    read_liberty -corner $corner $lib
+# The kit's SEQ libraries are read from the copies with mended clock gate arcs
+# (scripts/clock_gate_views.sh), since with the kit's own a gate that scan_en holds open
+# passes no rising edge and the shift timing goes wrong.
+proc timing_view {lib} {
+  if {![string match *_SEQ_* [file tail $lib]]} {
+    return $lib
   }
+  set copy $::env(CLOCK_GATE_VIEWS)/[file tail $lib]
+  if {![file exists $copy]} {
+    error "$copy is missing"
+  }
+  return $copy
+}
+
+# one corner a session
+# at_mean_arrival writes the register nearest the mean of every corner loaded, and sign-off
+# picks it again in each of its one-corner runs. The register differs between corners, so
+# every corner gets its own file.
+source $::env(PLATFORM_TCL)
+foreach lib [concat $::env($cells) $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $::env(HANDOFF_TABLE_VIEWS)/adf_table_$view.lib] {
+  read_liberty [timing_view $lib]
 }
 read_db $::env(HANDOFF_TOP)/6_final.odb
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $::env(HANDOFF_TOP)/6_final.spef
-}
+read_spef $::env(HANDOFF_TOP)/6_final.spef
 
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
@@ -21,4 +35,4 @@ read_sdc $::env(SDC_FILE)
 
 report_worst_slack -max
 report_worst_slack -min
-write_sdc -no_timestamp $::env(HANDOFF_DIR)/percheron_adf_$mode.sdc
+write_sdc -no_timestamp $::env(HANDOFF_DIR)/percheron_adf_${mode}_$corner.sdc
