@@ -8,7 +8,7 @@ TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 SIGNOFF_CHECKS = build/signoff_checks
 SCAN_REPORT = build/scan/report.txt
 FAULTS = build/faults
-FLAT_STA = CLOCK_GATE_VIEWS=$(CLOCK_GATE_VIEWS) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
+FLAT_STA = CLOCK_GATE_VIEWS=$(abspath $(CLOCK_GATE_VIEWS)) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
 
 .PHONY: signoff xcheck xcheck-netlist scan-chains flat-timing floorplan-targets signoff-targets
 .PHONY: signoff-faults xcheck-fault scan-chains-fault flat-timing-fault signoff-targets-fault
@@ -126,3 +126,35 @@ joined-sim-fault:
 	! $(JOINED_SIM) --top $(FAULTS)/low_bist_fail.v --out $(FAULTS)/low_bist_fail --runs +test=bist_fault_all \
 	  --starts seed1 > $(FAULTS)/low_bist_fail.log 2>&1
 	grep -q "^test=bist_fault_all  *seed1  *FAIL .*BENCH FAIL cycle [0-9]*: read data flit 0: " $(FAULTS)/low_bist_fail.log
+
+# joined routed netlists of both levels in Icarus with the delays of each level's extraction,
+# SS late and FF early, one sta session a corner for the SDF
+JOINED_SDF ?= build/joined_sdf
+JOINED_STA = CLOCK_GATE_VIEWS=$(abspath $(CLOCK_GATE_VIEWS)) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/joined_sdf.tcl
+
+.PHONY: joined-sdf joined-sdf-fault
+
+joined-sdf: clock-gate-views
+	@mkdir -p $(JOINED_SDF)
+	status=0; \
+	for corner in SS FF; do \
+	  if ! SDF_CORNER=$$corner SDF_OUT=$(JOINED_SDF) TABLE_OUT=$(TABLE_RUN) TOP_OUT=$(TOP_RUN) \
+	      $(JOINED_STA) > $(JOINED_SDF)/sta_$$corner.log 2>&1; then \
+	    grep -h '^JOINED' $(JOINED_SDF)/sta_$$corner.log || echo "JOINED SDF FAIL $$corner: sta stopped"; \
+	    status=1; continue; \
+	  fi; \
+	  grep -h '^JOINED' $(JOINED_SDF)/sta_$$corner.log; \
+	  scripts/joined_sdf.sh --corner $$corner --sdf $(JOINED_SDF)/joined_$$corner.sdf \
+	    --netlist $(TOP_RUN)/layout/final.v $(TABLE_RUN)/layout/final.v --out $(JOINED_SDF)/$$corner || status=1; \
+	done; \
+	exit $$status
+
+# the driver of slice_data[0] in u_table0 slowed by 1000 ps in the SS SDF of joined-sdf, with
+# the workload window alone
+joined-sdf-fault:
+	@test -s $(JOINED_SDF)/joined_SS.sdf || { echo "joined-sdf-fault: $(JOINED_SDF)/joined_SS.sdf is missing"; exit 1; }
+	@mkdir -p $(FAULTS)
+	python3 tests/cases/slow_path.py $(JOINED_SDF)/joined_SS.sdf $(FAULTS)/slow_path.sdf
+	! scripts/joined_sdf.sh --corner SS --sdf $(FAULTS)/slow_path.sdf --workload \
+	  --netlist $(TOP_RUN)/layout/final.v $(TABLE_RUN)/layout/final.v --out $(FAULTS)/slow_path > $(FAULTS)/slow_path.log 2>&1
+	grep -q "table 0: op_data .*, expected" $(FAULTS)/slow_path.log

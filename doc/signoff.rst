@@ -82,6 +82,15 @@ A run passes when it exits with status 0, its last line is ``BENCH PASS`` and it
 
 The simulation is two-state and has no delays, so it shows neither unknown values nor timing. The four-state check covers the first, and the flat timing the second.
 
+Joined netlists with delays
+---------------------------
+
+``make joined-sdf`` is meant to simulate the same joined netlists with the delays of each level's extraction. It is not part of ``make signoff``, because it does not pass. ``scripts/joined_sdf.tcl`` reads both levels as the flat timing does, with ``flow/sdc/percheron_adf.sdc`` in the func mode and propagated clocks, and writes one SDF a corner with ``write_sdf``. ``scripts/joined_sdf.sh`` builds ``tests/sdf_tb.sv`` around the netlists in Icarus Verilog (``-gspecify -ginterconnect``, ``-Tmax`` at SS and ``-Tmin`` at FF) and annotates the SDF with ``$sdf_annotate``, at a clock period of 943 ps. Icarus is the only simulator here that reads SDF, and it cannot build the project's testbench (it has no unpacked structures), so ``tests/sdf_tb.sv`` drives the block through its ports alone. It runs a BIST with its status read by flits, a workload window of 300 cycles of hits on every table against format entries and lines that it wrote, and a BIST with a stuck bit at word 60 of bank 1 of table 1, which must read ``0000_0020_003C_005A``.
+
+Icarus needs copies of the models and of the SDF, which the script writes into its output folder. The copies are in ps (Icarus ignores the SDF's ``TIMESCALE``), LVT and SLVT cell types are renamed to RVT, an escaped dot in a name becomes ``/``, the SRAM models get a path from the clock to the read data so that the 218 ps access applies, and every ``COND`` entry and every bit of a bus path is merged into one ``IOPATH`` with the least early and the largest late figure, since Icarus stops reading the file at the first ``COND`` that holds ``~`` and cannot annotate one bit of a bus path.
+
+On C6's netlists the SDF holds 108,340 cells, 533,669 ``IOPATH`` entries (245,661 after the merge) and 274,724 ``INTERCONNECT`` entries. Icarus annotated every ``IOPATH`` and 272,634 of the wires at both corners. It rejected the 2,090 wires that cross a partition pin ("Could not find intermodpath"), among them wires of 34 to 127 ps into the partitions' input buffers, so those paths run early in the simulation. Icarus 13 evaluates no timing check. Its compiler turns every ``$setuphold``, ``$recovery``, ``$hold`` and ``$width`` of the kit's models into a plain copy, and its SDF reader skips the ``TIMINGCHECK`` entries, so no setup or hold limit is checked. At both corners the control outputs of the block read X from cycle 12, just after reset (``hit_error`` and ``op_valid`` of every table, ``cfg_out_valid``), and both runs stopped at the 3,000 s time-out, 25 minutes of it spent in the annotation. The cause was not found. The same testbench passes on the joined netlists without delays, and ``make joined-sdf-fault`` (one cell on the path to ``slice_data[0]`` of ``u_table0`` slowed by 1,000 ps, ``tests/cases/slow_path.py``) was never run, since the clean run does not pass.
+
 Scan chains
 -----------
 
