@@ -130,6 +130,10 @@ joined-sim-fault:
 # joined routed netlists of both levels in Icarus with the delays of each level's extraction,
 # SS late and FF early, one sta session a corner for the SDF
 JOINED_SDF ?= build/joined_sdf
+# the block's clock leads the testbench's by the mean clock arrival at the top's registers in run
+# C6 (integration notes, Measured figures), in ps
+JOINED_SDF_LEAD_SS = 482
+JOINED_SDF_LEAD_FF = 285
 JOINED_STA = CLOCK_GATE_VIEWS=$(abspath $(CLOCK_GATE_VIEWS)) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/joined_sdf.tcl
 
 .PHONY: joined-sdf joined-sdf-fault
@@ -144,7 +148,8 @@ joined-sdf: clock-gate-views
 	    status=1; continue; \
 	  fi; \
 	  grep -h '^JOINED' $(JOINED_SDF)/sta_$$corner.log; \
-	  scripts/joined_sdf.sh --corner $$corner --sdf $(JOINED_SDF)/joined_$$corner.sdf \
+	  lead=$(JOINED_SDF_LEAD_SS); [ $$corner = FF ] && lead=$(JOINED_SDF_LEAD_FF); \
+	  scripts/joined_sdf.sh --corner $$corner --sdf $(JOINED_SDF)/joined_$$corner.sdf --lead $$lead \
 	    --netlist $(TOP_RUN)/layout/final.v $(TABLE_RUN)/layout/final.v --out $(JOINED_SDF)/$$corner || status=1; \
 	done; \
 	exit $$status
@@ -155,6 +160,6 @@ joined-sdf-fault:
 	@test -s $(JOINED_SDF)/joined_SS.sdf || { echo "joined-sdf-fault: $(JOINED_SDF)/joined_SS.sdf is missing"; exit 1; }
 	@mkdir -p $(FAULTS)
 	python3 tests/cases/slow_path.py $(JOINED_SDF)/joined_SS.sdf $(FAULTS)/slow_path.sdf
-	! scripts/joined_sdf.sh --corner SS --sdf $(FAULTS)/slow_path.sdf --workload \
+	! scripts/joined_sdf.sh --corner SS --sdf $(FAULTS)/slow_path.sdf --workload --lead $(JOINED_SDF_LEAD_SS) \
 	  --netlist $(TOP_RUN)/layout/final.v $(TABLE_RUN)/layout/final.v --out $(FAULTS)/slow_path > $(FAULTS)/slow_path.log 2>&1
 	grep -q "table 0: op_data .*, expected" $(FAULTS)/slow_path.log

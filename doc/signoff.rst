@@ -89,7 +89,29 @@ Joined netlists with delays
 
 Icarus needs copies of the models and of the SDF, which the script writes into its output folder. The copies are in ps (Icarus ignores the SDF's ``TIMESCALE``), LVT and SLVT cell types are renamed to RVT, an escaped dot in a name becomes ``/``, the SRAM models get a path from the clock to the read data so that the 218 ps access applies, and every ``COND`` entry and every bit of a bus path is merged into one ``IOPATH`` with the least early and the largest late figure, since Icarus stops reading the file at the first ``COND`` that holds ``~`` and cannot annotate one bit of a bus path.
 
-On C6's netlists the SDF holds 108,340 cells, 533,669 ``IOPATH`` entries (245,661 after the merge) and 274,724 ``INTERCONNECT`` entries. Icarus annotated every ``IOPATH`` and 272,634 of the wires at both corners. It rejected the 2,090 wires that cross a partition pin ("Could not find intermodpath"), among them wires of 34 to 127 ps into the partitions' input buffers, so those paths run early in the simulation. Icarus 13 evaluates no timing check. Its compiler turns every ``$setuphold``, ``$recovery``, ``$hold`` and ``$width`` of the kit's models into a plain copy, and its SDF reader skips the ``TIMINGCHECK`` entries, so no setup or hold limit is checked. At both corners the control outputs of the block read X from cycle 12, just after reset (``hit_error`` and ``op_valid`` of every table, ``cfg_out_valid``), and both runs stopped at the 3,000 s time-out, 25 minutes of it spent in the annotation. The cause was not found. The same testbench passes on the joined netlists without delays, and ``make joined-sdf-fault`` (one cell on the path to ``slice_data[0]`` of ``u_table0`` slowed by 1,000 ps, ``tests/cases/slow_path.py``) was never run, since the clean run does not pass.
+On C6's netlists the SDF holds 108,340 cells, 533,669 ``IOPATH`` entries (245,661 after the merge) and 274,724 ``INTERCONNECT`` entries. Icarus annotated every ``IOPATH`` and 272,634 of the wires at both corners. It rejected the 2,090 wires that cross a partition pin ("Could not find intermodpath"), among them wires of 34 to 127 ps into the partitions' input buffers, so those paths run early in the simulation. Icarus 13 evaluates no timing check. Its compiler turns every ``$setuphold``, ``$recovery``, ``$hold`` and ``$width`` of the kit's models into a plain copy, and its SDF reader skips the ``TIMINGCHECK`` entries, so no setup or hold limit is checked. The block's clock leads the testbench's clock by the mean clock arrival at the top's registers (482 ps at SS, 285 ps at FF, ``--lead``), as a chip tree balanced to that mean would clock it, so that inputs change and outputs are sampled at the times from which the port budgets count.
+
+At both corners the control outputs of the block read X from cycle 12, just after reset (``hit_error`` and ``op_valid`` of every table, ``cfg_out_valid``), and the runs stopped at their time-out, about 25 minutes of each spent in the annotation. The cause was not found. These runs on C6's netlists narrow it down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - No SDF, built with ``-gspecify``, 20-cycle workload window
+     - ``SDF BENCH PASS``
+   * - No SDF, whole run with both BIST runs, clock lead of 482 ps
+     - ``SDF BENCH PASS`` (11,590 cycles)
+   * - SDF at SS and FF, no clock lead
+     - X from cycle 12, stopped at 3,000 s
+   * - SDF at SS and FF, clock lead of 482 and 285 ps
+     - X from cycle 12, stopped at 7,000 s
+   * - SDF at SS and FF without the 2,090 wires across partition pins, 20-cycle window
+     - X from cycle 12, stopped at 3,600 s
+   * - SDF at SS without any ``INTERCONNECT`` entry, 20-cycle window
+     - ``SDF BENCH PASS`` (1,032 cycles)
+
+The X therefore comes with Icarus's wire delays (``INTERCONNECT``, ``-ginterconnect``), and not with the cell delays, the wires it rejects or the testbench's timing. ``make joined-sdf-fault`` (one cell on the path to ``slice_data[0]`` of ``u_table0`` slowed by 1,000 ps, ``tests/cases/slow_path.py``) was never run, since the clean run does not pass.
 
 Scan chains
 -----------

@@ -9,6 +9,8 @@ top_netlist=
 table_netlist=
 window=300
 bist=1
+lead=0
+limit=3000
 while [ $# -gt 0 ]; do
   case "$1" in
     --corner) corner=$2; shift 2 ;;
@@ -17,6 +19,8 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --window) window=$2; shift 2 ;;
     --workload) bist=0; shift ;;
+    --lead) lead=$2; shift 2 ;;
+    --timeout) limit=$2; shift 2 ;;
     *) echo "JOINED SDF FAIL unknown argument $1"; exit 1 ;;
   esac
 done
@@ -78,12 +82,12 @@ fi
 
 # one run: clean BIST, the workload window, and BIST with a stuck bit at word 60 of bank 1
 # of table 1 (macro 5), or the window alone
-plusargs=(+sdf="$out/joined.sdf" +window="$window" +bist=$bist)
+plusargs=(+sdf="$out/joined.sdf" +window="$window" +bist=$bist +lead_ps=$lead)
 if [ $bist = 1 ]; then
   plusargs+=(+fault_scope=u_table1.u_bank1/u_macro +fault_macro=5 +fault_address=60)
 fi
 start=$(date +%s)
-timeout 3000 vvp -n "$out/sdf.vvp" "${plusargs[@]}" > "$out/run.log" 2> "$out/run.err"
+timeout "$limit" vvp -n "$out/sdf.vvp" "${plusargs[@]}" > "$out/run.log" 2> "$out/run.err"
 status=$?
 seconds=$(( $(date +%s) - start ))
 grep -v '\$finish called\|SDF ERROR\|SDF WARNING' "$out/run.log" | tail -n 12

@@ -32,8 +32,21 @@ module sdf_tb;
   logic [37:0]   scan_in = '0;
   logic [37:0]   scan_out;
 
+  // The block's clock leads the testbench's by the block's mean clock arrival, as a chip
+  // tree balanced to that mean would clock it, so that inputs change and outputs are
+  // sampled at the times the port budgets count from.
+  int   lead_ps = 0;
+  logic led_clk = 1'b0;
+  wire  block_clk = lead_ps == 0 ? clk : led_clk;
+
+  initial void'($value$plusargs("lead_ps=%d", lead_ps));
+
+  always @(clk) begin
+    led_clk <= #(PERIOD - lead_ps / 1000.0) clk;
+  end
+
   percheron_adf dut (
-    .clk          (clk),
+    .clk          (block_clk),
     .rst_n        (rst_n),
     .hit_valid    (hit_valid),
     .hit_action   (hit_action),
