@@ -3,7 +3,7 @@ Percheron-ADF integration notes
 
 Percheron-ADF is delivered as one hard block, ``percheron_adf``, with four placements of the hardened table partition ``adf_table`` inside it. The chip sees a rectangle of 317.5 x 212.4 um with its signal pins on all four edges, one clock, one synchronous reset and supply pins on M9. ``make handoff`` writes the views into ``build/handoff`` from the final databases of both levels (``build/percheron_adf`` and ``build/adf_table``, or those named by ``HANDOFF_TOP``, ``HANDOFF_TABLE`` and ``HANDOFF_TABLE_VIEWS``) and checks them against the top's sign-off run (``build/signoff/percheron_adf``, or ``HANDOFF_SIGNOFF``). Its ``README.txt`` names the databases it read. It builds no layout of its own and stops when an input is missing.
 
-Both levels and the flat timing across them sign off. The figures below come from run C6, the clean build of release 1.0 (commit 4279cb5), except where a row names another run, and every measured figure stands once, in the table under Measured figures. The views listed below were written by ``make handoff`` from C6's final databases.
+Both levels and the flat timing across them sign off. The figures below come from run C6, the clean build of release 1.0 (commit 4279cb5), except where a row names another run, and every measured figure stands once, in the table under Measured figures. Run C7, the clean build of release 1.0.1 (commit 6500af5), gave C6's layout byte for byte and every figure of its sign-off again. The views listed below were written by ``make handoff`` from C7's final databases.
 
 Views
 -----
@@ -53,7 +53,7 @@ The SDC files keep the drivers and loads of sign-off (``BUFx4_ASAP7_75t_R`` on e
 
 No single register gives sign-off's slacks at all three corners, so each corner has its own file, and a file is read with this netlist and propagated clocks at its own corner only. The func and bist files of a corner are the same.
 
-The kit's clock gates (``ICGx*`` in the SEQ libraries) give their falling arc from ``CLK`` to ``GCLK`` the condition ``(ENA) + (!ENA * SE)``, and with it OpenSTA passes no rising edge through a gate that ``scan_en`` holds open, so the shift timing goes wrong. The SDC files are written and checked, and flat timing and the views read, with copies of the SEQ libraries that lack this condition (``scripts/clock_gate_views.sh``). The chip must time the shift mode with the same change. On C6's layout the shift files timed with the kit's own SEQ libraries give worst setup slacks of 9.1 to 9.5 ns and worst hold slacks of +55.0, +30.5 and +15.6 ps at SS, TT and FF, against 4.5 to 4.7 ns and +25.5, +18.0 and +10.8 ps at sign-off. The func files give sign-off's figures with either.
+The kit's clock gates (``ICGx*`` in the SEQ libraries) give their falling arc from ``CLK`` to ``GCLK`` the condition ``(ENA) + (!ENA * SE)``, and with it OpenSTA passes no rising edge through a gate that ``scan_en`` holds open, so the shift timing goes wrong. The SDC files are written and checked, and flat timing and the views read, with copies of the SEQ libraries that lack this condition (``scripts/clock_gate_views.sh``). The chip must time the shift mode with the same change. On C6's layout, which C7 repeats, the shift files timed with the kit's own SEQ libraries give worst setup slacks of 9.1 to 9.5 ns and worst hold slacks of +55.0, +30.5 and +15.6 ps at SS, TT and FF, against 4.5 to 4.7 ns and +25.5, +18.0 and +10.8 ps at sign-off. The func files give sign-off's figures with either.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ A figure passes when the view minus flat timing lies inside the sum of the range
      - setup
      - +6 to +17
 
-The figures below are view, flat and view minus flat in ps, from views that ``flow/handoff/liberty.tcl`` wrote from C6's final databases and from the netlists and SPEF of C6's hand-off. The flat session also times the same paths with its derates removed, and the view agrees with that timing within 3.1 ps on every input row and within 6.3 ps on the clock rows and the latest clock-to-output of ``hit_error``, ``op`` and ``scan_out``, apart from the causes named above. What is left there comes from the ideal edges of the session that writes the views: at SS ``clk`` switches at once in it, while the ``BUFx4_ASAP7_75t_R`` gives it 29.8 ps of slew, which slows the first buffer of the tree by 3.5 ps and adds 1.2 ps to the driver's own delay. The SRAMs' single typical view is read by both sessions alike, so it causes no difference here, and every figure that rests on it is an estimate in both.
+The figures below are view, flat and view minus flat in ps, from views that ``flow/handoff/liberty.tcl`` wrote from C7's final databases and from the netlists and SPEF of C7's hand-off (the same views as from C6's). The flat session also times the same paths with its derates removed, and the view agrees with that timing within 3.1 ps on every input row and within 6.3 ps on the clock rows and the latest clock-to-output of ``hit_error``, ``op`` and ``scan_out``, apart from the causes named above. What is left there comes from the ideal edges of the session that writes the views: at SS ``clk`` switches at once in it, while the ``BUFx4_ASAP7_75t_R`` gives it 29.8 ps of slew, which slows the first buffer of the tree by 3.5 ps and adds 1.2 ps to the driver's own delay. The SRAMs' single typical view is read by both sessions alike, so it causes no difference here, and every figure that rests on it is an estimate in both.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ Measured figures
      - C6, partition views
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the block's views, SS / TT / FF
      - 362.4 and 526.1 ps / 271.9 and 392.9 ps / 219.1 and 315.4 ps, without derates
-     - C6, block views from both levels flat
+     - C7, block views from both levels flat
    * - Port registers from the mean, worst at SS
      - partition 34.9 ps, top 31.1 ps (limit 47.2 ps)
      - C6 sign-off
@@ -441,7 +441,7 @@ Measured figures
      - C6 sign-off and flat timing
    * - Hold WNS, func
      - partition +39.2 ps at SS, +21.2 ps at TT, +10.4 ps at FF; top +25.5 ps at SS, +18.0 ps at TT, +10.8 ps at FF; flat +5.4 ps at FF, also in shift
-     - C6 sign-off and flat timing
+     - C6 sign-off and flat timing; shift in flat timing of C7, with the mended clock gate views
    * - Power at TT on the sustained workload
      - each partition 28.3 mW, 146.1 mW in all with the top and its format SRAMs (estimates)
      - C6 sign-off
@@ -478,7 +478,7 @@ Checks on the views
 
 The SDC files are timed in one OpenROAD session for each mode and corner, as sign-off times them. Each session reads the layout and the extraction of the top's sign-off run (``layout/final.odb`` and ``parasitics/SS.spef``, ``TT.spef`` or ``FF.spef``), the kit's cells at that corner with the mended clock gates, the format SRAM's view and the partition's Liberty view of the corner. It reads the file, propagates the clocks, adds the recovery, removal and clock gating checks, and compares the worst setup and hold slacks with ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in the run's ``report.json``. A difference of more than 1 ps, a missing figure or a session that stops fails the check. The top's SPEF names about 15 cells (``*D``) by their masters before the ECO's last Vt swaps, with the wires of sign-off's own extraction, and the netlist gives the cells that were timed.
 
-``make handoff-check-fault`` runs the check on a copy whose fast view is the slow one. ``make handoff-check-fault-sdc`` runs it on a copy whose ``percheron_adf_shift_FF.sdc`` is written as in release 1.0, in one session with all three corners loaded (``tests/cases/three_corner_sdc.tcl``), and expects a worst hold slack that is off. ``make handoff-check-fault-spef`` runs it on a copy whose top SPEF at FF has one net's total capacitance changed. Each passes only if the check fails on its copy. On C6's databases every file gave sign-off's worst slacks to within 0.01 ps. The shift file of release 1.0 gives a worst hold slack of -4.1 ps at FF (at ``u_hit3.e1_action[0]``) and a worst setup slack of 4,719.4 ps, against +10.8 ps and 4,702.7 ps at sign-off, since its reference register (``u_agent.cfg_out_data[23]``) was picked in one session over all three corners.
+``make handoff-check-fault`` runs the check on a copy whose fast view is the slow one. ``make handoff-check-fault-sdc`` runs it on a copy whose ``percheron_adf_shift_FF.sdc`` is written as in release 1.0, in one session with all three corners loaded (``tests/cases/three_corner_sdc.tcl``), and expects a worst hold slack that is off. ``make handoff-check-fault-spef`` runs it on a copy whose top SPEF at FF has one net's total capacitance changed. Each passes only if the check fails on its copy. On C7's databases every file gave sign-off's worst slacks to within 0.01 ps. The shift file of release 1.0 gives a worst hold slack of -4.1 ps at FF (at ``u_hit3.e1_action[0]``) and a worst setup slack of 4,719.4 ps, against +10.8 ps and 4,702.7 ps at sign-off, since its reference register (``u_agent.cfg_out_data[23]``) was picked in one session over all three corners.
 
 The sessions that write the Liberty views from both levels flat, without port drivers or loads, report worst setup slacks of 22.3, 113.9 and 152.2 ps and worst hold slacks of -16.3, -5.8 and -3.7 ps at SS, TT and FF. The SS path runs from ``cfg_in_data[35]`` to ``u_agent.slot_data[0][35]``, as in release 1.0. With no driver the port switches at once, and the chip's own driver and wire take the place of the SDC's ``BUFx4_ASAP7_75t_R``. The TT and FF paths were not read.
 
@@ -511,7 +511,7 @@ Harness
      - ``cfg_out_valid`` (M4)
      - block to register
 
-The check fails on a routing violation counted by the router, by its DRC report or by ``check_drc`` in the routing session or in a new session on the written database, on a net without wire, and on a pin that the router cannot reach. The database is written before ``extract_parasitics``, since one written after it reads back with spacing and minimum area faults that the routed design does not have. On the views of C6 the router reaches all four pins from outside the outline on M4 and M5, with 4.4 to 5.4 um of wire on each data net, and every count is zero. ``make handoff-harness-fault`` moves ``cfg_in_data[35]`` 20 um into the block, under the M1 to M7 obstruction (``tests/cases/buried_pin.py``), and passes only if the router stops with no access point for that pin.
+The check fails on a routing violation counted by the router, by its DRC report or by ``check_drc`` in the routing session or in a new session on the written database, on a net without wire, and on a pin that the router cannot reach. The database is written before ``extract_parasitics``, since one written after it reads back with spacing and minimum area faults that the routed design does not have. On the views of C7 the router reaches all four pins from outside the outline on M4 and M5, with 4.4 to 5.4 um of wire on each data net, and every count is zero. ``make handoff-harness-fault`` moves ``cfg_in_data[35]`` 20 um into the block, under the M1 to M7 obstruction (``tests/cases/buried_pin.py``), and passes only if the router stops with no access point for that pin.
 
 Each corner is timed in its own session with the kit's flip-flop Liberty and the block's view, at 943 ps with propagated clocks. The harness builds no clock tree, so every clock pin takes a set latency and a 20 ps transition. The check passes when every setup and hold slack is positive with the harness's registers clocked at the block's mean clock arrival (482.2 ps at SS, 284.5 ps at FF, see Measured figures), to which the chip's tree must be balanced. A register clocked on the same edge as the block's ``clk`` pin misses hold on the block's inputs by about 220 ps at SS and 150 ps at FF, because every input arc holds the block's own clock insertion, and the harness prints these slacks without failing on them. With an ideal clock, OpenSTA subtracts the view's ``max_clock_tree_path`` from every arc of the block, so timing with ideal clocks assumes a tree balanced to that path rather than to the mean. The slacks rest on the Liberty views and are estimates.
 

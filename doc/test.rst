@@ -70,7 +70,7 @@ Poll reads are executed at once, also while the BIST runs. To wait without polli
 
 For example, a single stuck bit at word 0x3C of bank 1 of table 1 (macro 5) reads as ``0000_0020_003C_005A``. When several macros fail on the same read, the lowest index is recorded as the first failure. While the run goes on, a poll may already show bit 3, the first failure and sticky bits together with bit 0.
 
-The interface manual limits the run to 5,200 cycles from the start, 4.9 us at 943 ps. The testbench (``test=bist``) measured 5,137 cycles from the acceptance of the start request to the first status read that showed done, with its status read queued behind a table-enable write. The BIST passed on the routed netlists, with the SRAM models, in the gate-level simulations of sign-off in run C6, the clean build of release 1.0: on the top's netlist with the partitions from RTL, and on the partition's netlist with the top from RTL (``final/test=bist`` and the fault runs ``bist_fault_action``, ``bist_fault_format`` and ``bist_fault_all``, each from four start states). Both simulations are without cell delays, and no simulation has held both routed netlists together.
+The interface manual limits the run to 5,200 cycles from the start, 4.9 us at 943 ps. The testbench (``test=bist``) measured 5,137 cycles from the acceptance of the start request to the first status read that showed done, with its status read queued behind a table-enable write. The BIST passed on the routed netlists, with the SRAM models, in the gate-level simulations of sign-off in run C6, the clean build of release 1.0: on the top's netlist with the partitions from RTL, and on the partition's netlist with the top from RTL (``final/test=bist`` and the fault runs ``bist_fault_action``, ``bist_fault_format`` and ``bist_fault_all``, each from four start states). In run C7, the clean build of release 1.0.1, the same runs passed again there and on both routed netlists joined, the top's netlist with the partition's netlist in all four instances (``make joined-sim``, each run from four start states), with the RTL bench's 5,137 cycles. All of these simulations are without cell delays. The simulation with the delays of the extraction did not pass (Percheron-ADF sign-off checks, section Joined netlists with delays).
 
 Scan
 ----
@@ -126,4 +126,4 @@ These patterns run at 943 ps with ``scan_en`` low:
 1. For each of the 20 macros, write and read back by configuration flits the words at address 0 and at each address with a single bit set, with all-zero and all-one data and with the two checkerboards, so that every address bit and every data bit is seen at both values.
 2. Enable the tables and send hits that toggle every bit of ``hit_action``, ``hit_line`` and ``hit_offset`` of every table, with format entries that select every size class, and compare ``op_data`` and ``hit_error`` with the expected values.
 
-The testbench runs them as ``test=patterns``, which passed in the same gate-level simulations of run C6.
+The testbench runs them as ``test=patterns``, which passed in the same gate-level simulations of runs C6 and C7 and on the joined routed netlists of run C7.

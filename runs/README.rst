@@ -386,6 +386,36 @@ Every run that decided something is listed here, with a short record beside it. 
      -
      -
      - `Release 1.0 <release_1_0.rst>`_
+   * - C7
+     - adf_table, release 1.0.1 (``make signoff``, 8 threads, commit 6500af5, no change during the run)
+     - SIGNOFF PASS
+     - +22.3
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0 (sampled)
+     - 2,731 (23,786 cells)
+     - `Release 1.0.1 <release_1_0_1.rst>`_
+   * - C7
+     - percheron_adf, same build
+     - SIGNOFF PASS
+     - +8.9
+     - 0
+     - +10.8 at FF, +25.5 at SS
+     - 0
+     - 0 (sampled)
+     - 1,755 (13,179 cells)
+     - `Release 1.0.1 <release_1_0_1.rst>`_
+   * - C7 flat
+     - both levels flat in sta, C7's netlists and extractions, SEQ libraries with the mended clock gate arc
+     - flat timing
+     - +18.3
+     -
+     - +5.4 at FF (func and shift)
+     -
+     -
+     -
+     - `Release 1.0.1 <release_1_0_1.rst>`_
 
 The record `Hit capture and SRAM input timing <capture_and_sram.rst>`_ covers review findings R10 and R11 on runs T4 and P1.
 

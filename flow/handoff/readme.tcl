@@ -39,7 +39,7 @@ foreach corner {SS TT FF} {
 foreach {name contents} [list \
   percheron_adf.gds "layout with filler cells, the partitions' own layout merged in" \
   percheron_adf.lef "abstract: signal pins on the die edges, M1 to M7 obstructed whole, the M8 power straps as obstructions, VDD and VSS pins on M9" \
-  "percheron_adf_{SS,TT,FF}.lib" "timing abstracts, mode func, from the routed top with its extracted parasitics, at [join $corners {, }]" \
+  "percheron_adf_{SS,TT,FF}.lib" "timing abstracts, mode func, from both levels flat with their extracted parasitics, at [join $corners {, }]" \
   percheron_adf.v "netlist of the top, which instantiates adf_table four times" \
   adf_table.v "netlist of the partition" \
   "percheron_adf_{SS,TT,FF}.spef" "parasitics of the top" \
@@ -53,7 +53,7 @@ lappend text "Notes"
 foreach note {
   "ESTIMATE: the Liberty views rest on the SRAM models' single typical timing view (fakeram_256x128 and fakeregfile_128x64), so every arc through an SRAM is an estimate."
   "The Liberty views are written from the flat netlists of both levels with their SPEF, so their clock tree paths end at the registers of both levels. They carry no on-chip variation derate, since write_timing_model sets the session's derates aside, and the chip must derate them itself (integration notes, Views against flat timing)."
-  "The Liberty views are written without port drivers, one corner a session. Inputs see the slew of the chip's own driver, and the clock latency inside the block is part of every arc. VDD and VSS appear in them as inputs without arcs."
+  "The Liberty views are written without port drivers and loads, one corner a session. Inputs see the slew of the chip's own driver, outputs drive the chip's own load, and the clock latency inside the block is part of every arc. They hold no VDD and VSS pins, since the flat netlists have none."
   "The platform has no metal density fill rules, so the GDS holds no metal fill."
   "The SRAM models have no layout, so their structures in the GDS are empty and must be replaced by the memories' own layout."
   "The platform's extraction rules hold a single RC corner, so the SPEF of each corner is the flow's 6_final.spef of its level."
