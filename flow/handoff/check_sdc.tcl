@@ -17,19 +17,7 @@ foreach side {setup hold} {
   dict set expected $side [expr {$value * 1e3}]
 }
 
-# The kit's SEQ libraries are read from the copies with mended clock gate arcs
-# (scripts/clock_gate_views.sh), since with the kit's own a gate that scan_en holds open
-# passes no rising edge and the shift timing goes wrong.
-proc timing_view {lib} {
-  if {![string match *_SEQ_* [file tail $lib]]} {
-    return $lib
-  }
-  set copy $::env(CLOCK_GATE_VIEWS)/[file tail $lib]
-  if {![file exists $copy]} {
-    error "$copy is missing"
-  }
-  return $copy
-}
+source [file join [file dirname [info script]] timing_view.tcl]
 
 # the layout and extraction that sign-off timed, the partitions by their views
 foreach lib [concat $::env($cells) $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \

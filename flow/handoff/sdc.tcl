@@ -3,19 +3,7 @@ set corner $::env(HANDOFF_CORNER)
 set cells [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 set view [dict get {SS slow TT typical FF fast} $corner]
 
-# The kit's SEQ libraries are read from the copies with mended clock gate arcs
-# (scripts/clock_gate_views.sh), since with the kit's own a gate that scan_en holds open
-# passes no rising edge and the shift timing goes wrong.
-proc timing_view {lib} {
-  if {![string match *_SEQ_* [file tail $lib]]} {
-    return $lib
-  }
-  set copy $::env(CLOCK_GATE_VIEWS)/[file tail $lib]
-  if {![file exists $copy]} {
-    error "$copy is missing"
-  }
-  return $copy
-}
+source [file join [file dirname [info script]] timing_view.tcl]
 
 # one corner a session
 # at_mean_arrival writes the register nearest the mean of every corner loaded, and sign-off
