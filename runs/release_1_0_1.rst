@@ -43,7 +43,7 @@ After ``make signoff``, ``signoff lock`` and ``signoff run --release`` on both l
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=C7`` wrote every view from C7's databases and ended with ``HANDOFF PASS 23 views``, ``HANDOFF PASS 9 SDC files``, ``VIEWS PASS 54 figures at SS TT FF`` and ``HARNESS PASS``. Its LEF, Liberty views, SDC files and netlists are the same bytes as those that the same scripts wrote from C6's databases before the run. ``make pin-order HANDOFF_RUN=C7`` wrote doc/pins.rst again, which differs from release 1.0's only in the run that it names. Two notes of the hand-off's ``README.txt`` in this release are wrong: they say that the Liberty views are written from the routed top and that ``VDD`` and ``VSS`` appear in them as inputs, while the views are written from both levels flat and hold no supply pins. ``flow/handoff/readme.tcl`` was corrected after the release commit.
+``make handoff HANDOFF_RUN=C7`` wrote every view from C7's databases and ended with ``HANDOFF PASS 23 views``, ``HANDOFF PASS 9 SDC files``, ``VIEWS PASS 54 figures at SS TT FF`` and ``HARNESS PASS``. Its LEF, Liberty views, SDC files and netlists are the same bytes as those that the same scripts wrote from C6's databases before the run. ``make pin-order HANDOFF_RUN=C7`` wrote doc/pins.rst again, which differs from release 1.0's only in the run that it names. Two notes of the hand-off's ``README.txt`` in this release are wrong: they say that the Liberty views are written from the routed top and that ``VDD`` and ``VSS`` appear in them as inputs, while the views are written from both levels flat and hold no supply pins. ``flow/handoff/readme.tcl`` was corrected after the release commit, and the procedure with which the SDC writer and its check read the mended clock gate views moved into ``flow/handoff/timing_view.tcl``, after which the shift file at FF was written again with the same bytes.
 
 New checks
 ----------
