@@ -108,10 +108,12 @@ At both corners the control outputs of the block read X from cycle 12, just afte
      - X from cycle 12, stopped at 7,000 s
    * - SDF at SS and FF without the 2,090 wires across partition pins, 20-cycle window
      - X from cycle 12, stopped at 3,600 s
+   * - SDF at SS without the partition pin wires and the 9,937 wires of the clock network, 20-cycle window
+     - X from cycle 12, stopped at 3,600 s
    * - SDF at SS without any ``INTERCONNECT`` entry, 20-cycle window
      - ``SDF BENCH PASS`` (1,032 cycles)
 
-The X therefore comes with Icarus's wire delays (``INTERCONNECT``, ``-ginterconnect``), and not with the cell delays, the wires it rejects or the testbench's timing. ``make joined-sdf-fault`` (one cell on the path to ``slice_data[0]`` of ``u_table0`` slowed by 1,000 ps, ``tests/cases/slow_path.py``) was never run, since the clean run does not pass.
+The X therefore comes with Icarus's wire delays on the data nets (``INTERCONNECT``, ``-ginterconnect``), and not with the cell delays, the clock network's wires, the wires it rejects or the testbench's timing. ``make joined-sdf-fault`` (one cell on the path to ``slice_data[0]`` of ``u_table0`` slowed by 1,000 ps, ``tests/cases/slow_path.py``) was never run, since the clean run does not pass.
 
 Scan chains
 -----------
