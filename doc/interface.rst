@@ -203,7 +203,7 @@ Configuration
 Flits and handshake
 ~~~~~~~~~~~~~~~~~~~
 
-Configuration requests pass from the previous stage to the next as 64-bit flits. A flit moves in a cycle in which valid and ready are both high. ``cfg_in_ready`` is driven from a register and may fall one cycle after the stage runs short of space, since the stage keeps a two-flit buffer for that cycle. ``cfg_out_valid``, ``cfg_out_head`` and ``cfg_out_data`` are driven from a register and hold their values while ``cfg_out_valid`` is high and ``cfg_out_ready`` is low. The stage acts on ``cfg_out_ready`` in the same cycle. Every flit that the stage forwards leaves exactly once, in order.
+Configuration requests pass from the previous stage to the next as 64-bit flits. A flit moves in a cycle in which valid and ready are both high. ``cfg_in_ready`` is driven from a register and may fall one cycle after the stage runs short of space, since the stage keeps a two-flit buffer for that cycle. The previous stage holds ``cfg_in_valid``, ``cfg_in_head`` and ``cfg_in_data`` while ``cfg_in_valid`` is high and ``cfg_in_ready`` is low. ``cfg_out_valid``, ``cfg_out_head`` and ``cfg_out_data`` are driven from a register and hold their values while ``cfg_out_valid`` is high and ``cfg_out_ready`` is low. The stage acts on ``cfg_out_ready`` in the same cycle. Every flit that the stage forwards leaves exactly once, in order.
 
 A request is a header flit, with the head bit set, followed by the number of data flits that its header states. A data flit has the head bit clear.
 
@@ -222,7 +222,7 @@ Header flit
    * - [55]
      - Done
    * - [54]
-     - Error
+     - Error, clear in a request as it is sent. A request sent with error set returns with done and error set, also when it was executed
    * - [53:52]
      - Length, the number of data flits that follow (0 to 3)
    * - [51:47]
@@ -280,9 +280,9 @@ A stage looks at each request in the order of arrival.
    * - Done clear, hop count above 0
      - Hop count decreased by one, the rest unchanged
    * - Done clear, hop count 0, legal read (length 0)
-     - Executed. Header with done set and length set to the target's data flits, followed by the data read
+     - Executed. Header with done set and length set to the target's data flits, the rest unchanged, followed by the data read
    * - Done clear, hop count 0, legal write (length equal to the target's data flits)
-     - Executed. Header with done set, followed by the request's data flits unchanged
+     - Executed. Header with done set, the rest unchanged, followed by the request's data flits unchanged
    * - Done clear, hop count 0, anything else
      - Not executed. Header with done and error set, followed by the request's data flits unchanged
 
@@ -342,14 +342,32 @@ Unlisted register bits read as 0 and are ignored on a write. Register accesses t
 Slots
 ~~~~~
 
-A read or write of a format table or an action bank of table t uses one slot of that table's pipeline, so that no memory is read and written at one address in one cycle. The access is ready once its whole request has been received (and, for a write of an action bank, once its word has been passed to the partition over the 64-bit bus). It then takes the first cycle in which table t has no hit to serve. While the hits go on, it waits at most 64 cycles, and then it takes the slot of the next hit, which fails with ``hit_error``. So each memory access makes at most one hit of its table fail, and makes none where table t has a free cycle within 64 cycles. Memory accesses wait while the BIST runs. Accesses of other tables and register accesses never touch table t's hits.
+A read or write of a format table or an action bank of table t uses one slot of that table's pipeline, so that no memory is read and written at one address in one cycle. Memory accesses wait while the BIST runs. Otherwise an access is ready once its whole request has been received and the request ahead of it has loaded its last flit into the ``cfg_out`` register, since requests are handled one at a time. It is ready in cycle r, the later of the two cycles below, where m is the cycle in which its own last flit is accepted on ``cfg_in`` and d the first cycle in which the last flit of the request ahead is offered on ``cfg_out``. For the first request after reset, only its own last flit counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - After its own last flit
+     - After the request ahead
+   * - Format read, bank read
+     - m+3
+     - d+2
+   * - Format write
+     - m+3
+     - d+3
+   * - Bank write
+     - m+5
+     - d+7
+
+A bank write takes two cycles more because its word is first passed to the partition over the 64-bit bus. From cycle r the access takes the first cycle up to r+64 in which table t has no hit. If table t has a hit in every cycle from r to r+63, the access takes the slot of the hit of cycle r+64, which fails with ``hit_error``. So each memory access makes at most one hit of its table fail, and makes none where table t has a cycle without a hit from r to r+64. Accesses of other tables and register accesses never touch table t's hits.
 
 Reset
 -----
 
 Cycle F is the first cycle with ``rst_n`` low, and cycle R the first cycle with ``rst_n`` high again. ``rst_n`` must stay low for at least 9 cycles (R - F of 9 or more).
 
-Reset clears the valid and error pipelines, the configuration agent and its buffers, the BIST controller and status, and the table enables. It leaves the contents of the format tables and action banks unchanged, except that a reset during a BIST run leaves the words that the BIST was writing undefined.
+Reset clears the valid and error pipelines, the configuration agent and its buffers, the BIST controller and status, and the table enables. It leaves the contents of the format tables and action banks unchanged, except that a reset during a BIST run leaves every word of every macro undefined.
 
 .. list-table::
    :header-rows: 1
@@ -369,14 +387,14 @@ Reset clears the valid and error pipelines, the configuration agent and its buff
    * - ``cfg_out_head``
      - Low from cycle F+2 until the first flit after reset
    * - ``op_data``, ``cfg_out_data``
-     - Hold their values from cycle F+2 until the next transfer, undefined after power-up until the first one
+     - Hold their values from cycle F+2 until the next transfer. After power-up that value is undefined
 
-A flit accepted in cycle F is lost, together with the rest of its request. After reset the stage drops flits until it receives a header. A hit accepted within the 8 cycles before cycle F is answered at most once. Since the tables are disabled after reset, hits fail until the host enables them.
+A flit accepted in cycle F is lost, together with the rest of its request. A request whose last flit was accepted before cycle F and whose header has not left by cycle F+1 may or may not have taken effect, and never in part. After reset the stage drops flits until it receives a header. A hit accepted within the 8 cycles before cycle F is answered at most once, and an answer that comes is the one that the hit would have had without the reset. Since the tables are disabled after reset, hits fail until the host enables them.
 
 Memory BIST
 -----------
 
-Writing 1 to the BIST control register starts the BIST on all 20 macros at once, with the four partitions in parallel. When several macros fail on the same read, the lowest macro index is recorded as the first failure. The start clears every table enable and the status register. The run takes 5,120 operations on each action bank (March C-, 10 operations a word over 256 words, with a checkerboard background and then a solid one) and ends with every word of every macro at zero, so that every format entry reads as invalid. The format tables are tested over their 128 words in the same sweeps. The run bit falls and done rises within 5,200 cycles of the start, and the status register then gives pass or fail, the first failing macro and address and the sticky fail bit of each macro. Memory accesses and table-enable writes wait until the run ends. After the run the host reloads the tables before it enables them again.
+Writing 1 to the BIST control register starts the BIST on all 20 macros at once, with the four partitions in parallel. When several macros fail on the same read, the lowest macro index is recorded as the first failure. The start clears every table enable and the status register. The run takes 5,120 operations on each action bank (March C-, 10 operations a word over 256 words, with a checkerboard background and then a solid one) and ends with every word of every macro at zero, so that every format entry reads as invalid. The format tables are tested over their 128 words in the same sweeps. The run bit falls and done rises within 5,200 cycles of the cycle in which the start request's last flit is accepted, and the status register then gives pass or fail, the first failing macro and address and the sticky fail bit of each macro. Memory accesses and table-enable writes wait until the run ends. After the run the host reloads the tables before it enables them again.
 
 Order of requests that meet
 ---------------------------

@@ -48,7 +48,7 @@ The tester sends requests on ``cfg_in`` of the first stage of the chain and rece
    * - 3. Result
      - None, the last poll holds it
      - Status word as in the table below
-     - Done is set within 5,200 cycles of the start
+     - Done is set within the time given in the interface manual, section Memory BIST
    * - 4. Restore
      - Writes of every format entry and action word, then a write of ``0112_0000_0000_0000`` (write, length 1, target 4) with data ``0000_0000_0000_000F``
      - Each request with done set
@@ -70,7 +70,7 @@ Poll reads are executed at once, also while the BIST runs. To wait without polli
 
 For example, a single stuck bit at word 0x3C of bank 1 of table 1 (macro 5) reads as ``0000_0020_003C_005A``. When several macros fail on the same read, the lowest index is recorded as the first failure. While the run goes on, a poll may already show bit 3, the first failure and sticky bits together with bit 0.
 
-The interface manual limits the run to 5,200 cycles from the start, 4.9 us at 943 ps. The testbench (``test=bist``) measured 5,137 cycles from the acceptance of the start request to the first status read that showed done, with its status read queued behind a table-enable write. The BIST passed on the routed netlists, with the SRAM models, in the gate-level simulations of sign-off in run C6, the clean build of release 1.0: on the top's netlist with the partitions from RTL, and on the partition's netlist with the top from RTL (``final/test=bist`` and the fault runs ``bist_fault_action``, ``bist_fault_format`` and ``bist_fault_all``, each from four start states). In run C7, the clean build of release 1.0.1, the same runs passed again there and on both routed netlists joined, the top's netlist with the partition's netlist in all four instances (``make joined-sim``, each run from four start states), with the RTL bench's 5,137 cycles. All of these simulations are without cell delays. The simulation with the delays of the extraction did not pass (Percheron-ADF sign-off checks, section Joined netlists with delays).
+The testbench (``test=bist``) measured 5,137 cycles from the acceptance of the start request's last flit to the first status read that showed done, with its status read queued behind a table-enable write. The BIST passed on the routed netlists, with the SRAM models, in the gate-level simulations of sign-off in run C6, the clean build of release 1.0: on the top's netlist with the partitions from RTL, and on the partition's netlist with the top from RTL (``final/test=bist`` and the fault runs ``bist_fault_action``, ``bist_fault_format`` and ``bist_fault_all``, each from four start states). In run C7, the clean build of release 1.0.1, the same runs passed again there and on both routed netlists joined, the top's netlist with the partition's netlist in all four instances (``make joined-sim``, each run from four start states), with the RTL bench's 5,137 cycles. All of these simulations are without cell delays. The simulation with the delays of the extraction did not pass (Percheron-ADF sign-off checks, section Joined netlists with delays).
 
 Scan
 ----

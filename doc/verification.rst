@@ -34,6 +34,8 @@ Bench runs
 
 Every run prints ``FIGURE hit_latency_cycles``, the longest latency it saw.
 
+The bench holds every memory access to the bound of the interface manual (section Slots): at most one failed hit, and a forced slot only after 62 cycles with a hit. It does not check the cycle in which an access becomes ready.
+
 The faults are placed in the SRAM models. A stuck bit reads as 1 at one word. A bridge ANDs two neighbouring bits of one word when it is read. The solid background gives both bits the same value in every element, so only the checkerboard background finds the bridge.
 
 SRAM model checks
