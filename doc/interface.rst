@@ -342,25 +342,7 @@ Unlisted register bits read as 0 and are ignored on a write. Register accesses t
 Slots
 ~~~~~
 
-A read or write of a format table or an action bank of table t uses one slot of that table's pipeline, so that no memory is read and written at one address in one cycle. Memory accesses wait while the BIST runs. Otherwise an access is ready once its whole request has been received and the request ahead of it has loaded its last flit into the ``cfg_out`` register, since requests are handled one at a time. It is ready in cycle r, the later of the two cycles below, where m is the cycle in which its own last flit is accepted on ``cfg_in`` and d the first cycle in which the last flit of the request ahead is offered on ``cfg_out``. For the first request after reset, only its own last flit counts.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Access
-     - After its own last flit
-     - After the request ahead
-   * - Format read, bank read
-     - m+3
-     - d+2
-   * - Format write
-     - m+3
-     - d+3
-   * - Bank write
-     - m+5
-     - d+7
-
-A bank write takes two cycles more because its word is first passed to the partition over the 64-bit bus. From cycle r the access takes the first cycle up to r+64 in which table t has no hit. If table t has a hit in every cycle from r to r+63, the access takes the slot of the hit of cycle r+64, which fails with ``hit_error``. So each memory access makes at most one hit of its table fail, and makes none where table t has a cycle without a hit from r to r+64. Accesses of other tables and register accesses never touch table t's hits.
+A read or write of a format table or an action bank of table t uses one slot of that table's pipeline, so that no memory is read and written at one address in one cycle. Memory accesses wait while the BIST runs. Otherwise an access is ready in cycle r, two cycles after the stage takes its last flit from ``cfg_in``, or four for a bank write, whose word is first passed to the partition over the 64-bit bus. The stage takes the flits that it accepts one a cycle in the order of arrival, dropped data flits included, each in the cycle after its acceptance at the earliest. Since requests are handled one at a time, it takes the flits that follow a request only from the first cycle in which that request's last flit is offered on ``cfg_out``; the first request after reset has no request ahead of it. So with nothing ahead of it, an access whose last flit is accepted in cycle m is ready in cycle m+3, or m+5 for a bank write. From cycle r the access takes the first cycle up to r+64 in which table t has no hit. If table t has a hit in every cycle from r to r+63, the access takes the slot of the hit of cycle r+64, which fails with ``hit_error``. So each memory access makes at most one hit of its table fail, and makes none where table t has a cycle without a hit from r to r+64. Accesses of other tables and register accesses never touch table t's hits.
 
 Reset
 -----
